@@ -1,0 +1,257 @@
+module ahb_slave (
+  input  logic        clock,
+  input  logic        reset_n,
+
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+  output logic        irq,
+
+  input  logic        core_reset_n,
+  output logic        request,
+  output logic [4:0]  request_index,
+  output logic        request_write,
+  output logic [31:0] request_data,
+  input  logic        acknowledge,
+  input  logic        acknowledge_error,
+  input  logic [31:0] read_data,
+
+  input  logic        cause_request,
+  input  logic [5:0]  cause,
+  output logic        cause_acknowledge
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DECODE,
+    REQUEST,
+    WAIT,
+    ERROR
+  } state_t;
+
+  localparam int REFUSED_BIT = 5;
+
+  state_t      state;
+  logic        started;
+  logic [1:0]  settle;
+  logic        hreadyout_q;
+  logic        phase;
+  logic        held;
+  logic        outstanding;
+  logic        held_error_first;
+  logic        held_error_second;
+  logic        hresp_q;
+  logic [11:0] address;
+  logic        write;
+  logic [2:0]  size;
+  logic [9:0]  index;
+  logic        core_register;
+  logic        read_only;
+  logic        irq_status_select;
+  logic        irq_enable_select;
+  logic        bad_access;
+  logic        core_running;
+  logic        acknowledge_sync;
+  logic        cause_request_sync;
+  logic        cause_take;
+  logic [5:0]  irq_status;
+  logic [5:0]  irq_enable;
+  logic [5:0]  irq_clear;
+  logic [31:0] core_value;
+
+  // crossings from the core domain
+  // these synchronizers have no reset, so that right after a fabric reset they show the core's
+  // real state and an old acknowledge is never taken for a new one
+  bit_sync u_core_reset_sync (
+    .clock(clock),
+    .reset_n(1'b1),
+    .data_in(core_reset_n),
+    .data_out(core_running)
+  );
+
+  bit_sync u_acknowledge_sync (
+    .clock(clock),
+    .reset_n(1'b1),
+    .data_in(acknowledge),
+    .data_out(acknowledge_sync)
+  );
+
+  bit_sync u_cause_request_sync (
+    .clock(clock),
+    .reset_n(1'b1),
+    .data_in(cause_request),
+    .data_out(cause_request_sync)
+  );
+
+  // address phase
+  assign phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
+
+  always_ff @(posedge clock) begin
+    if (phase) begin
+      address <= ahb_haddr;
+      write <= ahb_hwrite;
+      size <= ahb_hsize;
+    end
+  end
+
+  // these flops have no reset. outstanding marks a data phase of this slave that is not yet
+  // complete, so a reset that cuts it holds the transfer instead of ending it as OKAY. held
+  // catches such a transfer, and any address phase that arrives while the slave is held in
+  // reset, up to the second edge after fabric_rst_n rises, and stalls it until the reset ends.
+  // two flops of their own then give the error, so that an unknown power-up value never reaches
+  // the transfer state
+  always_ff @(posedge clock) begin
+    outstanding <= phase || (outstanding && !ahb_hreadyout);
+  end
+
+  always_ff @(posedge clock) begin
+    held <= !started && (held || phase || outstanding);
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      held_error_first <= 1'b0;
+      held_error_second <= 1'b0;
+    end else begin
+      held_error_first <= !started && held;
+      held_error_second <= held_error_first;
+    end
+  end
+
+  assign ahb_hreadyout = started ? (hreadyout_q && !held_error_first) : !(held || outstanding);
+  assign ahb_hresp = hresp_q || held_error_first || held_error_second;
+
+  // decode
+  assign index = address[11:2];
+  assign irq_status_select = (index == 10'd4);
+  assign irq_enable_select = (index == 10'd5);
+  assign core_register = (index <= 10'd3) || (index == 10'd6) || (index[9:4] == 6'd1);
+  assign read_only = (index == 10'd0) || (index == 10'd3) || (index == 10'd6) || (index[9:4] == 6'd1);
+  assign bad_access = (size != 3'b010) || (address[1:0] != 2'b00)
+                    || !(core_register || irq_status_select || irq_enable_select)
+                    || (write && read_only);
+
+  assign request_index = address[6:2];
+  assign request_write = write;
+
+  // the first core request after a fabric reset waits three cycles, so that an acknowledge of a
+  // request cut off by the reset has arrived before the line is trusted
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      settle <= 2'd0;
+    end else if (settle != 2'd3) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  // STATUS.refused lives in IRQ_STATUS
+  always_comb begin
+    core_value = read_data;
+    if (request_index == 5'd3) begin
+      core_value[4] = irq_status[REFUSED_BIT];
+    end
+  end
+
+  // transfer
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      started <= 1'b0;
+      hreadyout_q <= 1'b1;
+      hresp_q <= 1'b0;
+      ahb_hrdata <= '0;
+      request <= 1'b0;
+    end else begin
+      started <= 1'b1;
+      case (state)
+        IDLE: begin
+          hresp_q <= 1'b0;
+          if (phase) begin
+            state <= DECODE;
+            hreadyout_q <= 1'b0;
+          end
+        end
+        DECODE: begin
+          if (bad_access || (core_register && !core_running)) begin
+            state <= ERROR;
+            hresp_q <= 1'b1;
+          end else if (core_register) begin
+            state <= REQUEST;
+          end else begin
+            state <= IDLE;
+            hreadyout_q <= 1'b1;
+            if (!write) begin
+              ahb_hrdata <= {26'd0, irq_status_select ? irq_status : irq_enable};
+            end
+          end
+        end
+        REQUEST: begin
+          if (!core_running) begin
+            state <= ERROR;
+            hresp_q <= 1'b1;
+          end else if (settle == 2'd3 && !acknowledge_sync) begin
+            state <= WAIT;
+            request <= 1'b1;
+          end
+        end
+        WAIT: begin
+          if (acknowledge_sync) begin
+            request <= 1'b0;
+            if (acknowledge_error) begin
+              state <= ERROR;
+              hresp_q <= 1'b1;
+            end else begin
+              state <= IDLE;
+              hreadyout_q <= 1'b1;
+              if (!write) begin
+                ahb_hrdata <= core_value;
+              end
+            end
+          end else if (!core_running) begin
+            request <= 1'b0;
+            state <= ERROR;
+            hresp_q <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+          hreadyout_q <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (state == DECODE) begin
+      request_data <= ahb_hwdata;
+    end
+  end
+
+  // interrupt register
+  assign cause_take = cause_request_sync & ~cause_acknowledge;
+  assign irq_clear = (state == DECODE && !bad_access && write && irq_status_select) ? ahb_hwdata[5:0] : 6'd0;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      cause_acknowledge <= 1'b0;
+      irq_status <= '0;
+      irq_enable <= '0;
+      irq <= 1'b0;
+    end else begin
+      cause_acknowledge <= cause_request_sync;
+      irq_status <= (irq_status & ~irq_clear) | (cause_take ? cause : 6'd0);
+      if (state == DECODE && !bad_access && write && irq_enable_select) begin
+        irq_enable <= ahb_hwdata[5:0];
+      end
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+endmodule
