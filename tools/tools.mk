@@ -1,0 +1,19 @@
+# threads of every tool run
+THREADS ?= 4
+export THREADS
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+
+# $(call synthesize,top,out folder,sdc,sources[,defines])
+synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl top $(1) out $(2) sdc $(3) files "$(4)" define "$(5)"
+
+# $(call synthesize_top,top,out folder,sdc,sources,hardened modules,their Liberty)
+synthesize_top = $(SYNTHESIS_TOOL) tools/synth.tcl top $(1) out $(2) sdc $(3) files "$(4)" blackbox "$(5)" libs "$(6)"
+
+# $(call layout,stage script,log), and the same giving only the exit status
+layout = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+layout_status = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
+
+# $(call equivalence,top,netlist,stages folder,work folder,sources)
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)"
