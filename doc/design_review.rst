@@ -1,0 +1,195 @@
+Design review
+=============
+
+The specification of Meltwater-SFE was reviewed before design work by working
+concrete cases through it: sizes against the floorplan, timing budgets across
+the boundary and the corners, the clock and power plans, and the design's own
+hazards. Rows R1 to R9 come from that review, rows C1 to C4 from a second
+review of the revised specification, and rows W1 to W3 from weaknesses found
+by reasoning while the Interface was written. A row whose covering run does
+not exist yet says that it is open. Whether a run passes is shown by the
+sign-off report of its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The last word of a run holds three hits and the end code (k = 2,
+       every fifth pixel hit) and no word follows it. The parser waited for
+       the next word, so the run never ended, and between frames a frame's
+       last hits waited for the next frame.
+     - high
+     - The window carries a count of valid bits and never waits for the next
+       word, and an end code closes its word.
+     - ``test=workload`` (every lane idle after its last end code, readout
+       against the model), ``test=format`` (the hub pausing after words
+       inside a frame)
+   * - R2
+     - k = 2, start offset 20: a codeword at bits 20 to 32, an escape at 33
+       to 61, and an escape from bit 62 with two of its ones in the window.
+       The length at 62 read unknown bits as q = 2, a false hit at gap 8.
+     - high
+     - A length counts only when its codeword ends within the valid bits, and
+       the chain stops before the first incomplete codeword.
+     - ``test=format`` (escapes and end codes at every offset near both word
+       edges, two escapes across the window from every start offset)
+   * - R3
+     - Base 4,090 and gap 10 gave 4,101, which a 12-bit address turned into
+       pixel 5 with no flag. An escape gap of 4,095 counted the base pixel
+       twice.
+     - high
+     - The running address is 15 bits. A hit at 4,096 or beyond is dropped
+       with every later hit of its frame and sets the sticky overrun flag.
+     - ``test=format`` (overrun on two lanes, escape gaps of 4,095, flags in
+       STATUS and IRQ_STATUS, then a clean run)
+   * - R4
+     - A word of 32 one-bit codewords takes eight groups, and with the first
+       group landing at edge 12 the last landed at 19. In the sustained
+       workload the buffers after the edge stayed full and hits landed at 18
+       to 22.
+     - high
+     - Nine edges from the south-edge register to the SRAM write, so the
+       dense word lands by edge 16. ``laneN_ready`` follows a credit count of
+       words held by the partition, so the sustained workload lands within 18.
+       Back-to-back words of more than eight codewords are a parser conflict,
+       reported as a figure.
+     - ``test=latency`` (bound asserted for the dense word,
+       ``FIGURE landing_dense_cycles``,
+       ``FIGURE dense_back_to_back_landing_cycles``), ``test=workload``
+       (bound asserted, ``FIGURE landing_workload_cycles``), ``test=random``
+       (bound asserted on conflict-free traffic,
+       ``FIGURE landing_conflict_free_cycles``)
+   * - R5
+     - Shifting 0101 through the core ``reset_sync`` reset the core on every
+       second ``tck`` edge. ``trst_n`` through a two-flop synchronizer held
+       the TAP in Test-Logic-Reset for two edges, so an IDCODE read from the
+       first edge failed.
+     - high
+     - ``reset_sync`` passes its port straight through when ``scan_mode`` =
+       1, and ``trst_n`` is released without a synchronizer.
+     - ``test=tap`` (IDCODE from the first ``tck`` edge after ``trst_n``
+       rises). The scan shift simulation through every chain is open.
+   * - R6
+     - Sign-off computed IR drop at the workload's average power, and a run
+       of 8 frames with its readout averages about 0.38 of peak SRAM energy,
+       so a top drop passing at 0.96% would be near 3% at 1.25 times peak.
+       Current density had the same fault, and BIST was never compared.
+     - high
+     - Both workloads are measured per cycle over a steady window. The power
+       window of sign-off is the heavier one's, marked by
+       ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``, and the
+       current-density check scales its currents by 1.25.
+     - ``test=workload`` and ``test=bist`` print their windows. The power
+       report of each window, the choice, and the sign-off power run on it
+       are open.
+   * - R7
+     - Every fourth pixel hit (k = 2): every hit goes to one bank, and the
+       block retires 4,000 hits per 1,000 cycles against 16,000. Pitch 2
+       uses two banks, and a vertical line one.
+     - high
+     - Not fixed. Every map from address bits to four banks aliases some
+       regular pitch, and the plain map keeps every odd pitch at full rate.
+       Evenly spread frames are defined as those whose every four
+       consecutive hits fall in four banks, and the aliasing is stated in
+       the Specification, section Throughput and bank aliasing.
+     - ``test=workload`` (goal on pitch 5, ``FIGURE hits_per_kcycle``),
+       ``test=random`` (``FIGURE pitch2_hits_per_kcycle``,
+       ``FIGURE pitch4_hits_per_kcycle``,
+       ``FIGURE random_hits_per_kcycle``)
+   * - R8
+     - If width 4 synthesizes to 17,200 cells and width 3 to 15,700,
+       choosing the width nearest 16,000 cells picks 3, and the block then
+       retires at most 12,000 hits per 1,000 cycles against a goal of 15,500.
+     - medium
+     - The width is chosen with its throughput, and width 5 gains nothing
+       over 4. Row C4 now excludes width 3.
+     - the run record of the first synthesis at each width, with the choice
+       and its throughput (open, no such run yet)
+   * - R9
+     - A 40 um channel between stacked banks leaves five rows (12,960 um2)
+       for a bank's read register, forwarding, increments, BIST selects and
+       hold cells (10,100 to 11,000 um2), 78 to 85% full before the clock
+       tree.
+     - medium
+     - The banks pair pin edge to pin edge around two 80 um channels (bank 0
+       MX under bank 1 R0, bank 2 MX under bank 3 R0), at 52 to 57%.
+     - the run record of the first placed partition, with channel density
+       and global-route overflow (open, no such run yet)
+   * - C1
+     - Frames sent back to back: the top counted end codes, and saw a run's
+       last end code several cycles after the partition had parsed it, when
+       the first groups of the next frame were already summed into the
+       current run.
+     - high
+     - Each partition gets the run's frame count with ``OP_RUN``, stops at
+       the run's last end code and holds later words, whose lengths are
+       computed with the next run's k.
+     - ``test=boundary`` (the hub streams across run boundaries, each frame
+       coded with its run's k, readouts against the model), ``test=ahb``
+       (a run of no frames leaves the held words to the next run)
+   * - C2
+     - An AHB write issued just after a fabric reset: the slave, still held
+       by its reset synchronizer, misses an address phase that completes
+       because ``ahb_hready`` comes from another slave, and the write is
+       lost but answered OKAY.
+     - high
+     - A register without reset catches a selected address phase during the
+       reset. The transfer is held with HREADYOUT low until the reset ends
+       and gets the two-cycle ERROR. Otherwise HREADYOUT is high during
+       reset.
+     - ``test=resets`` with ``ahb_hready`` driven high independently
+       (address phases while ``fabric_rst_n`` is low and on the first edge
+       after it rises, reads and writes, also in mid-traffic)
+   * - C3
+     - Scan capture can fail hold between the core, fabric and TAP clock
+       trees, and no mode times it: ``shift`` sets ``scan_en`` = 1, so only
+       shift paths are timed.
+     - high
+     - ``scan_en`` is left unconstrained in the ``shift`` timing, so that
+       capture paths on ``tck``, across the trees too, are timed and
+       repaired for hold (Specification, section Test).
+     - open, because the partition's ``shift`` constraints still hold
+       ``scan_en`` at 1 and no ``shift`` timing report exists yet
+   * - C4
+     - A decode width of 3 cannot meet the 18-cycle landing: a word of 32
+       one-bit codewords needs 11 groups, and the last lands at edge 19.
+     - medium
+     - ``DECODE_WIDTH`` is limited to 4 and 5.
+     - ``test=latency`` (the dense-word bound asserted at the package's
+       width)
+   * - W1
+     - A core-register transfer is waiting for its handshake when
+       ``fabric_rst_n`` is asserted. The slave's reset raises HREADYOUT, so
+       the master sees OKAY, with read data 0, for a transfer that may not
+       have taken place.
+     - medium
+     - The transfer is held through the reset and answered with ERROR, like
+       one caught during the reset (Interface, section Resets).
+     - open, because ``test=resets`` cuts such a transfer without checking
+       its response, and the slave does not yet hold it
+   * - W2
+     - With ``readout_valid`` and ``readout_ready`` both registered at the
+       partition boundary, a valid and ready handshake cannot carry one
+       beat a cycle: the partition learns of a stall only after it has shown
+       the next beat.
+     - medium
+     - ``readout_ready`` of the partition is a permission with a fixed
+       latency of two cycles, every beat shown is taken, and the reader holds
+       room for three permitted beats (Interface, section Ports of
+       ``lane_partition``).
+     - readout checks of every run, with ``readout_ready`` high 40% of the
+       time in ``test=saturate``. Open until the readout merge follows the
+       permission rule
+   * - W3
+     - March B's fail flags and addresses are never seen set in simulation,
+       because the testbench cannot place a fault in a macro.
+     - low
+     - None in the design. A macro model with a fault, used by one run,
+       would cover it.
+     - open

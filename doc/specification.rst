@@ -1,0 +1,881 @@
+Meltwater-SFE specification
+===========================
+
+Meltwater-SFE decodes the sparse frames of a 128 x 128-pixel counting detector
+and sums them into one 16-bit saturating count per pixel. The link and readout
+hub sends frames on four 32-bit valid/ready lanes as Golomb-Rice coded gaps
+between hits. Each lane feeds one ``lane_partition``, which decodes up to
+``DECODE_WIDTH`` codewords a cycle and increments the counts of its quarter of
+the image in four SRAM banks. A summed image leaves on one 64-bit valid/ready
+readout port in 4,096 beats.
+
+The block is built in IHP SG13G2 as two levels. ``lane_partition`` is hardened
+once and placed four times (``u_partition0`` to ``u_partition3``). The top
+``meltwater`` holds the four instances, the lane elastic buffers, the readout
+merge, the frame sequencer, an AHB-Lite register slave and an IEEE 1149.1 TAP.
+The core clock runs at 117.5 MHz (8.51 ns).
+
+What is seen at the ports and registers, including the outcome wherever two
+requests meet on one address or resource, is defined in the Interface. This
+document gives the design behind it, its budgets and the derivation of its
+sizes.
+
+
+Frame format and address map
+----------------------------
+
+The bit-level frame format is defined in the Interface, section Frame format.
+Three of its properties size the design:
+
+* An ordinary codeword is at most 23 bits (q = 15, k = 7), an escape with its
+  raw gap is 29 bits and the end code is 17 bits. A codeword can continue
+  into the next word, so the parser works on a 64-bit window over the current
+  word and the next one, with a count of the bits that are present.
+* The rest of the word that holds an end code is padding, so every frame, and
+  with it every run, starts at bit 0 of a word. A word never carries bits of
+  two frames.
+* The running address is carried in 15 bits. Within one group it is a base of
+  at most 4,095 plus up to five steps of at most 4,096 (a gap of 4,095 plus
+  one), which is at most 24,575 and never wraps. Once a hit falls at 4,096 or
+  beyond, every later hit of the frame is dropped, so the address is not used
+  again before the end code.
+
+A pixel is numbered p = 128 x row + column. Lane q carries rows 32q to
+32q + 31, so partition q owns pixels 4096q to 4096q + 4095 and uses the local
+address a = p mod 4096.
+
+.. list-table:: Address map inside a partition
+   :header-rows: 1
+
+   * - Field
+     - Bits of a
+     - Use
+   * - bank
+     - a[1:0]
+     - one of the four SRAMs
+   * - word
+     - a[11:3]
+     - 512 words a bank
+   * - half
+     - a[2]
+     - half 0 is bits 15:0 of the word, half 1 is bits 31:16
+
+Four consecutive pixels fall in four banks, so readout beat i of a partition
+reads word i/2 of every bank and takes half i mod 2. Each count saturates at
+65,535.
+
+
+Units and pipeline
+------------------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``lane_buffer``
+     - partition
+     - lane input register, a store of ``CREDIT_LIMIT`` words and the 64-bit
+       window with its count of valid bits
+   * - ``codeword_parser``
+     - partition
+     - codeword length at every offset of the window, each marked complete
+       only if it ends within the valid bits, then the chain of up to
+       ``DECODE_WIDTH`` boundaries from the carried start offset, which stops
+       before the first incomplete codeword, and the count of end codes
+       against the run's frame count
+   * - ``prefix_sum``
+     - partition
+     - remainder and raw-gap extraction and the running address of each hit
+       of a group, overrun detection
+   * - ``bank_router``
+     - partition
+     - bank queues of 8 entries, which accept a whole group or stall the
+       parser, and the transport registers toward the banks
+   * - ``accumulate_bank`` (x4)
+     - partition
+     - read-modify-write with forwarding of the two youngest writes, around
+       ``bank_ram``
+   * - ``bank_ram`` (x4)
+     - partition
+     - wrapper of one RM_IHPSG13_2P_512x32_c2_bm_bist with the 2:1 BIST select
+       in front of its functional pins
+   * - ``readout_engine``
+     - partition
+     - readout-and-clear, clear pass, and access to the banks for
+       ``mbist_controller``
+   * - ``mbist_controller``
+     - partition
+     - March B on the four banks of the partition
+   * - ``lane_elastic_buffer`` (x4)
+     - top
+     - south-edge lane input register and the credit count behind
+       ``laneN_ready``
+   * - ``readout_merge``
+     - top
+     - takes partitions 0 to 3 in turn into a two-entry queue and drives the
+       registered readout port
+   * - ``frame_sequencer``
+     - top
+     - start arbitration, commands to the partitions, operation end, frame
+       count and interrupt causes
+   * - ``ahb_slave``, ``register_file``
+     - top
+     - AHB-Lite slave and interrupt register in the fabric domain, registers
+       in the core domain, joined by a request and acknowledge handshake
+   * - ``jtag_tap``
+     - top
+     - TAP with IDCODE, BYPASS, BIST start and BIST status
+   * - ``clock_mux``, ``clock_gate``, ``reset_sync``, ``bit_sync``
+     - both
+     - wrappers of kit cells or plain flip-flops, the only synchronizers
+       and clock gates of the design
+
+A hit moves through the registers below. The edge count starts when its lane
+word is captured in the south-edge register of the top.
+
+.. list-table:: Pipeline edges
+   :header-rows: 1
+
+   * - Edge
+     - Register that captures
+     - Level
+   * - 0
+     - south-edge lane input register (``lane_elastic_buffer``)
+     - top
+   * - 1
+     - partition input register (``lane_buffer``)
+     - partition
+   * - 2
+     - codeword lengths at every offset of the window
+     - partition
+   * - 3
+     - group boundaries and start offsets, with the one-cycle boundary carry
+     - partition
+   * - 4
+     - addresses (``prefix_sum``)
+     - partition
+   * - 5
+     - bank queue (``bank_router``)
+     - partition
+   * - 6
+     - transport register toward the bank
+     - partition
+   * - 7
+     - SRAM port A samples the read address
+     - partition
+   * - 8
+     - read register at the SRAM pins
+     - partition
+   * - 9
+     - SRAM port B samples the incremented word
+     - partition
+
+A word never waits for the next one, since the window carries its count of
+valid bits. The parser issues one group a cycle, and a group issued at edge
+e is written at edge e + 6 when its bank queues are empty. The first group of
+a word that finds the parser idle issues at edge 3 and lands at edge 9.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+A hit must be written within 18 core cycles of its word crossing edge 0,
+without conflicts. With the figures above, a word whose own groups G and the
+groups A still to be issued ahead of it satisfy A + G <= 10 lands every hit by
+edge 18. A word holds at most 32 codewords (32 one-bit codewords at k = 0,
+every pixel hit), so the group count of the densest word sets the allowed
+decode widths.
+
+.. list-table:: Landing edge of the last hit of a word
+   :header-rows: 1
+
+   * - Case
+     - Groups
+     - Last hit lands at edge
+     - Status
+   * - word of at most ``DECODE_WIDTH`` codewords, idle lane
+     - 1
+     - 9
+     - within 18
+   * - dense word, ``DECODE_WIDTH`` = 5
+     - 7
+     - 15
+     - within 18
+   * - dense word, ``DECODE_WIDTH`` = 4
+     - 8
+     - 16
+     - within 18
+   * - dense word, ``DECODE_WIDTH`` = 3
+     - 11
+     - 19
+     - misses 18, so width 3 is not allowed
+   * - sustained workload (8 codewords a word), width 4
+     - 2
+     - about 15 (estimate, from the credit loop below)
+     - within 18
+
+``DECODE_WIDTH`` is a constant of the package ``meltwater_pkg`` and is never
+overridden at an instance. It may be 4 or 5, and is 4. The choice follows the
+first synthesis of each width, recorded with its cell count and throughput in
+a run record, and is written here at RTL freeze. A width of 5 raises neither
+the peak rate (four banks retire at most four hits a cycle) nor the throughput
+goal.
+
+Back-to-back words of more than eight codewords wait for the parser, which is
+a conflict in the sense of the 18-cycle rule, and no credit count can foresee
+it. The testbench reports the worst landing latency of such traffic as a
+figure, ``FIGURE dense_back_to_back_landing_cycles`` of the ``test=latency``
+run (to be measured).
+
+
+Flow control and credits
+------------------------
+
+Each ``lane_elastic_buffer`` keeps a count of the words that it has passed to
+its partition and that have not yet left the parser. A word leaves the parser
+when the parser issues the last group that uses its bits, and the word that
+holds an end code leaves with the end code. The partition then pulses
+``lane_credit`` once. The top raises ``laneN_ready`` only while the count is
+below ``CREDIT_LIMIT``, so the partition must hold ``CREDIT_LIMIT`` words
+between its input register and the parser, and never drops one. The top has
+no FIFO behind its input register, because a word in that register always
+holds a credit and leaves on the next edge.
+
+``CREDIT_LIMIT`` is 6. It is sized from the round trip of one credit at full
+rate, one word of at most ``DECODE_WIDTH`` codewords a cycle:
+
+.. list-table:: Credit round trip
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - word accepted into the top's input register
+   * - 1
+     - partition input register
+   * - 2
+     - lengths of the word known
+   * - 3
+     - last group of the word issued, word leaves the parser
+   * - 4
+     - ``lane_credit`` register
+   * - 5
+     - top's count and ``laneN_ready`` register updated
+   * - 6
+     - next word accepted on the returned credit
+
+Six credits in a loop of six edges carry one word a cycle. In the sustained
+workload each word takes two groups, so a credit comes back every two cycles
+and goes round in 12. Three of those cycles are the return path after the
+word's last group, so the last group issues by about edge 9 and lands by about
+edge 15 (estimate, asserted by the ``test=workload`` run, which reports
+``FIGURE landing_workload_cycles``).
+
+Words that arrive while no run is active, or after the last end code of a
+run, stay at the parser's input and return no credit. Each lane therefore
+takes exactly ``CREDIT_LIMIT`` words and then holds ``laneN_ready`` low until
+a run starts. Those words are decoded in the next run with that run's k,
+since their codeword lengths are computed only when the parser reaches them.
+The partition stops at the run's own frame count (``cfg_frames``, sampled
+with ``OP_RUN``), so a partition never adds the next run's first hits to the
+current sum, however the hub times its frames.
+
+
+Throughput and bank aliasing
+----------------------------
+
+Four banks retire at most four hits a cycle in a partition, so the block sums
+at most 16 hits a cycle, 16,000 per 1,000 cycles. The throughput goal is at
+least 15,500 hits per 1,000 cycles at the top (``FIGURE hits_per_kcycle``,
+read as ``bench_hits_per_kcycle``), for a width of 4 or 5, in the sustained
+workload. That workload uses evenly spread frames with every fifth pixel hit
+and k = 2, so each codeword is 4 bits, each lane word holds eight codewords,
+and the parser's two groups a word give four hits a cycle in each partition.
+The goal allows about 3% for frame ends, padding and run starts. The measured
+figure is to be taken from the ``test=workload`` run.
+
+Frames are evenly spread when every four consecutive hits fall in four banks.
+The bank of a hit is a[1:0], so hits at a regular pitch d use the banks that
+multiples of d reach modulo 4:
+
+.. list-table:: Bank use at a regular pitch
+   :header-rows: 1
+
+   * - Pitch d
+     - Banks used
+     - Upper bound at the top, hits per 1,000 cycles
+     - Measured
+   * - odd (3, 5, 7, 129)
+     - 4
+     - 16,000, less the parser's limit for the word's codewords
+     - ``FIGURE hits_per_kcycle``, ``test=workload`` (pitch 5)
+   * - 2 mod 4 (2, 6, 130)
+     - 2
+     - 8,000
+     - ``FIGURE pitch2_hits_per_kcycle``, ``test=random``
+   * - 0 mod 4 (4, 8, a vertical line at 128)
+     - 1
+     - 4,000
+     - ``FIGURE pitch4_hits_per_kcycle``, ``test=random``
+   * - random frames
+     - all, unevenly
+     - depends on density
+     - ``FIGURE random_hits_per_kcycle`` and
+       ``FIGURE conflict_free_hits_per_kcycle``, ``test=random``
+
+Every map from address bits to four banks aliases some regular pitch, and a
+fold of upper address bits into the bank trades the even pitches it restores
+for others that it aliases. The plain map stays, because it rotates every odd
+pitch, the goal workload's among them, through all four banks. The rates of
+even pitches and random frames are reported as figures and are not held to
+the goal.
+
+
+Memories
+--------
+
+All 16 banks are RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77 um,
+150,650 um2), behind ``bank_ram``. Port A only reads and port B only writes.
+A_DLY and B_DLY are tied to 1, the byte masks to all ones, and the macro's own
+BIST inputs are tied inactive (A_BIST_EN = B_BIST_EN = 0). ``mbist_controller``
+reaches the array through a 2:1 select in front of the functional pins. Every
+signal pin is on Metal2 along the bottom edge, bit-sliced: data bit 0 at
+x = 9 to 19 um, bit 31 at x = 666 to 676 um, address and control near x = 312
+to 373 um. The supplies VDD!, VDDARRAY! (both on VDD) and VSS! are upright
+Metal4 stripes, and the macro blocks Metal1 to Metal4. MEN, WEN and REN are
+active high, and read data is registered inside the macro at the edge that
+samples the address.
+
+.. list-table:: Macro figures from the kit's Liberty
+   :header-rows: 1
+
+   * - Figure
+     - Slow (1.08 V, 125 C)
+     - Typical
+     - Fast
+   * - clock to read data, clock slew up to 0.19 ns
+     - 6.56 to 6.70 ns
+     - 3.90 ns
+     - 2.39 ns
+   * - hold on address and data, clock slew up to 0.19 ns
+     - up to 1.09 ns
+     - up to 0.65 ns
+     - up to 0.43 ns
+   * - setup on MEN, WEN, REN, clock slew up to 0.19 ns
+     - up to 0.97 ns
+     - up to 0.69 ns
+     - up to 0.51 ns
+   * - energy of a write, of a read
+     -
+     - 42.3 pJ, 36.0 pJ
+     -
+
+The hold requirement grows to 1.38 ns at a clock slew of 0.6 ns, so the clock
+slew at every macro clock pin is held under 0.2 ns.
+
+A read and a write of one address on the same edge give undefined read data,
+since the macro has no conflict handling. ``accumulate_bank`` therefore
+forwards the two youngest writes: the one written on the edge of the read
+register's load and the one written on the edge before, which the read met on
+its own edge. The address compares are made a cycle early from the queue, so
+the loop that cannot be pipelined holds only the read register, one select
+and two 16-bit saturating increments into port B, laid out bit-sliced along
+the macro's pin edge. The readout engine never reads a word on the edge that
+clears it, and ``mbist_controller`` issues one operation a cycle, so neither
+meets the conflict.
+
+The core reset does not clear the SRAMs. Counts are undefined after power-up,
+after a core reset that cut a run short, and after BIST, until a clear pass
+or a readout has run.
+
+
+Operations
+----------
+
+One operation runs at a time. The frame sequencer starts it on a write of
+CONTROL or on a BIST start from the TAP, sends the command to all four
+partitions through one register at each partition, and ends it when every
+partition has pulsed ``status_done`` (and, for a readout, when the last beat
+has left the readout port). Starts that meet a running operation, or each
+other, are resolved as the Interface, section Collisions, gives.
+
+Run
+  Each partition clears its overrun flag, samples k and the frame count, and
+  decodes lane words until it has parsed ``cfg_frames`` end codes. It then
+  drains its pipeline and queues and pulses ``status_done``. A frame count of
+  0 ends the run at once. A run whose frames never all arrive does not end,
+  and only a core reset stops it.
+
+Readout
+  Each partition reads its 4,096 counts as 1,024 beats and clears each SRAM
+  word once it has passed on both beats that carry it. ``readout_merge`` takes the
+  partitions in order through a two-entry queue and drives 4,096 beats. With
+  ``readout_ready`` held high the readout must take 4,096 cycles plus its
+  start latency. The figure is to be measured, and no run prints it yet.
+
+Clear
+  Each partition writes 0 to every word of its four banks, one word of every
+  bank a cycle, in 512 cycles plus the pipeline.
+
+BIST
+  Every ``mbist_controller`` runs March B on its four banks at once, with
+  one operation a cycle. March B has 17 operations a word, so a pass takes
+  about 8,704 cycles (74 us, an estimate to be replaced by
+  ``FIGURE bist_ns`` of the ``test=bist`` run). The counts are destroyed.
+
+March B is run with a solid background, "0" being all-zero data and "1"
+all-ones::
+
+  { any(w0); up(r0,w1,r1,w0,r0,w1); up(r1,w0,w1); down(r1,w0,w1,w0); down(r0,w1,w0) }
+
+A bank fails when any read differs from the expected word. The first failing
+word is the address of the first failing read in the order of the test.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock (port and SDC name)
+     - Period
+     - Setup and hold uncertainty
+     - Clocks
+   * - ``core_clk``
+     - 8.51 ns (117.5 MHz)
+     - 0.25 ns, 0.05 ns
+     - partitions, sequencer, register file, elastic buffers, merge
+   * - ``fabric_clk``
+     - 15.15 ns (66 MHz)
+     - 0.45 ns, 0.05 ns
+     - AHB-Lite slave, interrupt register
+   * - ``tck``
+     - 40.0 ns (25 MHz)
+     - 0.45 ns, 0.05 ns
+     - TAP, and every scan flop in ``shift``
+
+The three clocks are asynchronous to each other. The core and fabric domains
+each have a reset (``core_rst_n``, ``fabric_rst_n``), asserted asynchronously
+and released through a ``reset_sync`` of two flops in the domain. The top and
+each partition have their own ``reset_sync`` on ``core_rst_n``, so a partition
+is released within one cycle of the top, and the first lane word reaches it
+at least two cycles after that. With ``scan_mode`` = 1 each ``reset_sync``
+passes its port straight through, so that shifting never resets the chains.
+``trst_n`` resets the TAP asynchronously and is released without a
+synchronizer, as IEEE 1149.1 expects, so the first ``tck`` edge after it rises
+already moves the TAP.
+
+A reset of one domain alone returns that domain's side of every crossing to
+idle, never produces a transfer on the other side, and holds the domain's
+ports idle while it lasts. The synchronizers on handshake lines have no reset,
+so that each side sees the other's real state right after its own reset, and
+a request left up across a reset of the receiving side is answered as stale.
+The outcome at every port is tabulated in the Interface, section Resets.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Method
+   * - register access (index, write, data) and its request
+     - fabric, core
+     - level request through ``bit_sync``, payload held while the request is
+       up
+   * - acknowledge, error flag, read data
+     - core, fabric
+     - level acknowledge through ``bit_sync``, payload held
+   * - core out of reset
+     - core, fabric
+     - the core's synchronized reset through ``bit_sync``
+   * - interrupt causes (six bits)
+     - core, fabric
+     - request and acknowledge, cause vector held while the request is up
+   * - BIST start from the TAP
+     - ``tck``, core
+     - request and acknowledge
+   * - BIST busy, done and fail bits
+     - core, ``tck``
+     - ``bit_sync`` on each bit, with the fail bits read only while busy is
+       low
+
+There are two modes. ``func`` is the functional mode, BIST included, with
+``scan_mode`` = 0 and ``scan_en`` = 0. ``shift`` is scan shift, with
+``scan_mode`` = 1: a ``clock_mux`` at the top puts ``tck`` on the core and
+fabric trees, so every scan flop shifts on ``tck``. Scan capture also runs on
+``tck`` and is timed inside ``shift`` (see Test). In both levels' ``shift``
+constraints the clock is named ``tck``, and the partition's single clock port
+is ``core_clk``.
+
+
+Floorplan
+---------
+
+The outline is a 2.5:1 rectangle. The four partitions sit in a row in R0,
+``u_partition0`` at the west, with their ports on their south edges. The top's
+logic is a strip along the south edge under all four. The south edge carries,
+from west to east, lane 0 under partition 0, lane 1 under partition 1, the
+readout port at the middle, lane 2 and lane 3. The west edge carries AHB-Lite,
+the clocks and resets, the TAP and scan. The west end of the strip holds the
+AHB slave, register file, sequencer, TAP, clock muxes and reset synchronizers,
+each lane's elastic buffer sits above its pins, and the readout merge sits at
+the middle, so no partition's readout bus runs further than about one and a
+half partition widths. The top routes Metal1 to Metal5 only in the strip, the
+channels and the margins, because the partitions block those layers.
+
+Partition
+~~~~~~~~~
+
+The four SRAMs form one column against the east edge, in two pairs that face
+each other pin edge to pin edge across an 80 um channel: bank 0 in MX under
+bank 1 in R0, and bank 2 in MX under bank 3 in R0. Each channel holds both
+banks' read registers, forwarding, increments, BIST selects, tie cells and
+hold buffers, bit-sliced under the matching pins. The lane buffer, parser,
+prefix sum, router and readout engine fill the region below bank 0 and the
+lower part of a bus column along the west side. The column also carries each
+bank's request bus up and its read data down, because nothing crosses an SRAM:
+Metal4 and below are blocked, and Metal5 runs east to west.
+
+.. list-table:: Partition size (estimate until the first synthesis)
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - standard-cell area
+     - 16,000 cells x 16 um2
+     - 256,000 um2
+   * - SRAMs with 10 um halos
+     - 4 x 705.49 x 239.77 um
+     - 676,600 um2
+   * - placeable area at 52%
+     - 256,000 / 0.52
+     - 492,300 um2
+   * - partition core
+     - 492,300 + 676,600
+     - 1.17 mm2
+   * - core
+     - an SRAM column 705.5 um wide and 1,079 um tall, a west bus column of
+       about 195 um and about 220 um below bank 0, rounded to 1,875 sites of
+       0.48 um and 344 rows of 3.78 um
+     - 900.0 x 1,300.3 um
+   * - outline
+     - the core with margins of 4.8 um and 7.56 um on the track grids
+     - 909.6 x 1,315.4 um
+
+Utilization always means standard-cell area over the placeable area (the core
+less the SRAMs with their halos), as measured by the project's own floorplan
+check. The first synthesis replaces the cell area above. The outline is fixed
+at RTL freeze.
+
+Each bank channel is 80 um, or 60 um and 15 rows of 3.78 um once the halos are
+taken off, which is 38,870 um2 for two banks. The logic of one bank is
+estimated at 10,100 to 11,000 um2, so a channel starts at 52 to 57%, before
+the clock tree. A 40 um channel would leave five rows and start above 78%.
+
+Top
+~~~
+
+.. list-table:: Top size (estimate until the partitions are hardened)
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - width
+     - 4 x 909.6 + 3 x 40 um channels + 2 x 20 um margins
+     - 3,798 um
+   * - height
+     - 3,798 / 2.5
+     - 1,519 um
+   * - strip below the partitions
+     - 1,519 - 1,315 - 20 um north margin
+     - 184 um, about 170 um of rows after the core inset and the 4 um
+       partition halo
+   * - top's own cells
+     - 12,000 cells x 16 um2
+     - 192,000 um2, about 30% of the strip's 635,000 um2
+   * - die
+     - 3,798 x 1,519 um
+     - 5.77 mm2
+
+The channels between partitions are 40 um, under the 50 um limit, and carry
+the top's TopMetal1 straps and little signal, since every partition port is on
+the south edge. The floorplan step prints the die, strip and strip
+utilization, which replace these estimates once the partition outline is
+fixed.
+
+
+Clock tree
+----------
+
+Each partition's ``core_clk`` pin is at the middle of its south edge. The
+top's core tree runs as a trunk along the strip from the west-edge clock mux
+and is balanced to the partitions' pins, counting their internal latency from
+the timing views. The fabric tree stays in the west end of the strip, and the
+``tck`` tree serves the TAP there and, through the clock muxes, both other
+trees in ``shift``.
+
+Each SRAM clock pin is clocked early, on its own shallower branch, ahead of
+the flops around it. The offset is derived at the slow corner from the
+macro's figures, a scan flop's clock-to-output of 0.27 to 0.44 ns and setup of
+about 0.32 ns, and the 5% derate:
+
+.. list-table:: SRAM early clock
+   :header-rows: 1
+
+   * - Limit
+     - Derivation
+     - Offset
+   * - lower
+     - below 0.3 ns each of the 54 driven macro inputs (of about 150, the
+       rest tied) needs more than 1.09 - 0.3 - 0.27 = 0.52 ns of hold delay,
+       which is more than one delay cell
+     - 0.3 ns
+   * - target
+     - hold delay 1.09 - 0.5 - 0.27 = 0.32 ns, one small delay cell a pin,
+       and 8.51 - 0.25 - 7.04 - 0.32 + 0.5 = 1.4 ns on the read path for
+       wire and clock variation (0.9 ns without the early clock)
+     - 0.5 ns
+   * - upper
+     - from 1.09 - 0.27 = 0.82 ns the offset cancels the whole hold
+       requirement, and more only takes time from the paths into the macro
+       (MEN, WEN and REN set up in up to 0.97 ns) and adds variation on the
+       branch difference
+     - 0.8 ns
+
+The offset is held between 0.3 and 0.8 ns at the slow corner, with 0.5 ns as
+the target. At the fast corner both the offset and the hold requirement
+shrink by about half. The offset rests on estimates of wire and tree delays,
+and is to be measured in the partition's clock-tree run and checked there by
+the project's script.
+
+
+Power grid and IR drop
+----------------------
+
+.. list-table:: Grid layers
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - Metal1
+     - cell rails
+     - cell rails in the strip
+   * - Metal5
+     - horizontal straps, also across each SRAM's Metal4 stripes
+     - straps in the strip
+   * - TopMetal1
+     - upright straps, which are the partition's supply pins
+     - upright straps in the strip, channels and margins
+   * - TopMetal2
+     - none
+     - horizontal straps over the whole die, joined to the partitions'
+       TopMetal1 pins
+
+Supply comes from the chip grid at six TopMetal2 taps per rail (VDD, VSS): two
+on the north edge and two on each side edge, none on the south edge. The
+south strip is farthest from them, so the side taps sit in the southern half
+of each side edge. The positions are given in the Integration notes.
+
+Peak power is the heavier of two workloads: full-rate accumulation in every
+partition (both ports of all 16 banks busy every cycle, about 9.2 mW a bank
+at typical from the energies above) and BIST on all 16 banks at once. Each is
+measured per cycle over a steady window of its run. The ``test=workload`` and
+``test=bist`` runs print their windows as ``FIGURE peak_from_ns`` and
+``FIGURE peak_to_ns``. The power workload of each level's sign-off
+configuration is the heavier of the two runs, over that window. Which one is
+heavier is to be measured from a power report of each window, and the choice
+is written here with its figures. A whole run with its readout
+averages about 0.4 of peak, so a whole-run average would understate the drop
+by a factor of about 2.5. The first estimate of peak is 250 mW, so 1.25 times
+peak draws about 260 mA a rail at 1.2 V.
+
+The 2% static drop allowed at 1.25 times peak is shared between the levels,
+since their drops add:
+
+.. list-table:: IR-drop budget
+   :header-rows: 1
+
+   * - Level
+     - Share at 1.25 x peak
+     - Limit at 1.0 x peak (locked)
+     - Path
+   * - ``meltwater``
+     - 1.2%
+     - 0.96%
+     - taps to partition pins and the top's own cells
+   * - ``lane_partition``
+     - 0.8%
+     - 0.64%
+     - partition pins to its cells
+
+Sign-off computes the drop at 1.0 times the window's power, and static drop
+is linear in current, so each share is divided by 1.25.
+
+Strap and via current is held under 70% of the technology LEF's DC limits at
+1.25 times peak, by a project script over the sign-off current files. The
+limits are 0.4 mA a cut on Via1 to Via4, 1.4 mA on TopVia1 and 10 mA on
+TopVia2, and 1 mA per um of width on Metal1, 2 mA on Metal2 to Metal5, 15 mA
+on TopMetal1 and 16 mA on TopMetal2. Two sizes follow:
+
+* A tap carries about 43 mA at an even share of 260 mA, and the side taps near
+  the strip carry more. Sized for 63 mA, a tap needs at least 6 um of
+  TopMetal2 (11.2 mA per um allowed) and 9 TopVia2 cuts (7 mA a cut allowed).
+* An SRAM at full rate draws about 9.6 mA a rail at 1.25 times its typical
+  power, which needs at least 35 Via4 cuts a rail (0.28 mA a cut allowed), so
+  every crossing of a Metal5 strap with an SRAM stripe gets a full cut array.
+
+These currents rest on the 250 mW estimate and are to be measured from the
+sign-off power run of each level over the peak window.
+
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner with 5% derate, scan flops and the
+uncertainties above.
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM read data to read register
+     - 8.51 - 0.25 - 7.04 (6.70 derated) + 0.5 early clock leaves 1.72 ns for
+       setup (0.32 ns), wire and clock variation, so the register sits at
+       the pins
+   * - hold into SRAM inputs
+     - 1.09 ns less the 0.5 ns early clock, against a clock-to-output of
+       0.27 ns, which one delay cell a pin covers
+   * - boundary carry (parser)
+     - ``DECODE_WIDTH`` chained selects from the carried offset, each gated by
+       its completeness flag, in about 7.5 ns. Positions are one-hot and each
+       step is one AND-OR select, because a chain of binary 32:1 selects and
+       adders does not fit
+   * - running address (prefix sum)
+     - gap extraction, then the base plus the sum of up to five gaps as one
+       carry-save sum and one 15-bit add, in one stage
+   * - read-modify-write
+     - one select and two 16-bit saturating increments along 685 um of pins,
+       into port B with its 0.5 ns early clock
+   * - lane input, readout output
+     - 8.51 - 3.4 and 8.51 - 3.8 ns, so the first and last registers sit at
+       the pins
+   * - AHB-Lite
+     - 15.15 - 6.8 ns each way, with HREADYOUT and HRDATA from registers
+   * - partition boundary
+     - registered on both sides. The top takes 4.0 ns for its register and a
+       wire of up to 1.5 mm, the partition 4.51 ns from its pin to its
+       register
+   * - scan shift
+     - 16 ns of the 40 ns ``tck`` period on each side of a partition's scan
+       ports
+
+The first placed run must show worst setup slack at the slow corner within 5%
+of the period (-0.43 ns), with scan flops, clock gates, OCV and uncertainty
+in, before the RTL is frozen. No multicycle or false path is planned inside
+one clock.
+
+
+Test
+----
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1) except the TAP's, which stay off
+the chains so that the TAP keeps its state while the chains shift. The RTL
+carries the scan ports with their outputs tied low. Scan flops are swapped in
+after the floorplan and stitched by location after global placement, and no
+chain crosses a level.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Holds
+   * - 4q to 4q + 3
+     - ``scan_in[4q+3:4q]``, ``scan_out[4q+3:4q]``
+     - the four chains of ``u_partitionq``
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - the top's core-domain flops
+   * - 17
+     - ``scan_in[17]``, ``scan_out[17]``
+     - the top's fabric-domain flops
+
+A partition holds about 3,500 flops (estimate), so its chains are about 900
+flops long. Chain lengths are to be measured from the stitched netlists. A
+lockup latch (sg13g2_dllrq_1) joins any two clock trees on one chain. Clock
+gates are sg13g2_slgcp_1 with SCE on ``scan_en``, in the banks, the parser and
+the readout engine.
+
+In ``shift`` both trees run on ``tck``, so capture paths between the core and
+fabric trees, and from the ``tck``-driven TAP into them, are real paths at
+capture. The ``shift`` constraints of both levels therefore leave ``scan_en``
+unconstrained, so that capture paths on ``tck`` are timed and repaired for
+hold as well as shift paths. This rule is open until a ``shift`` timing run
+shows the capture paths in its report.
+
+March B runs on all 16 banks at once, started from CONTROL or from the TAP,
+and reports pass or fail and the first failing word for each bank. The TAP's
+IDCODE, BYPASS, BIST start and BIST status, and March B on every bank, are
+tested in simulation of the final netlist.
+
+
+Estimates and figures to be measured
+------------------------------------
+
+.. list-table:: Figures that rest on estimates
+   :header-rows: 1
+
+   * - Figure
+     - Value here
+     - Rests on
+     - Replaced by
+   * - partition outline
+     - 909.6 x 1,315.4 um
+     - 16,000 cells of 16 um2
+     - the first synthesis of ``lane_partition``
+   * - top strip utilization
+     - about 30%
+     - 12,000 cells of 16 um2
+     - the top's floorplan step
+   * - peak power and rail current
+     - 250 mW, 260 mA at 1.25 x peak
+     - planning estimate
+     - the sign-off power runs over the peak window
+   * - SRAM power
+     - 9.2 mW a bank at full rate
+     - the kit's typical energies only
+     - the sign-off power run
+   * - SRAM early clock
+     - 0.5 ns, range 0.3 to 0.8 ns
+     - the kit's slow Liberty and estimated wire delays
+     - the partition's clock-tree run
+   * - read path slack
+     - about 1.4 ns before wire and clock variation
+     - the kit's slow Liberty
+     - the partition's routed timing
+   * - sustained-workload landing edge
+     - about 15
+     - the credit loop above
+     - the ``test=workload`` run's assertion
+   * - throughput
+     - goal 15,500 hits per 1,000 cycles
+     - the parser's two groups a word
+     - ``FIGURE hits_per_kcycle`` of the ``test=workload`` run
+   * - BIST duration
+     - about 8,704 cycles
+     - one operation a cycle
+     - ``FIGURE bist_ns`` of the ``test=bist`` run
+   * - chain length
+     - about 900 flops
+     - 3,500 flops a partition
+     - the stitched netlists
+
+The SRAM figures come from a Liberty model at three corners but have no
+extracted layout behind them, so every figure that rests on them is an
+estimate until the routed partition is timed.
