@@ -1,0 +1,132 @@
+include tools/tools.mk
+-include flow/meltwater.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+PARTITION_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/lane_partition.json"))["files"]))')
+
+PARTITION := build/lane_partition
+PARTITION_SDC := constraints/lane_partition_func.sdc
+PARTITION_FLOW := flow/common/setup.tcl flow/common/tracks.tcl
+LAYOUT_ENV = DESIGN=lane_partition RESULTS=$(PARTITION)/layout NETLIST=$(PARTITION)/synth/netlist.v SDC=$(PARTITION_SDC)
+
+# A stage reruns when the content of its inputs changes: each keeps a list of
+# their hashes, rewritten only when it differs.
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+endef
+FORCE:
+
+.PHONY: synth floorplan place checks equiv early early-partition early-top check-floorplan \
+  image widths ci ci-bench ci-flow check-floorplan-faults checks-faults clean-partition FORCE
+
+synth: $(PARTITION)/synth/netlist.v
+floorplan: $(PARTITION)/layout/floorplan.def
+place: $(PARTITION)/layout/place.def
+
+# synthesis
+$(PARTITION)/synth/inputs.sha256: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(hash_inputs)
+$(PARTITION)/synth/netlist.v: $(PARTITION)/synth/inputs.sha256
+	$(call synthesize,lane_partition,$(@D),$(PARTITION_SDC),$(PARTITION_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# floorplan: outline, banks, pins, scan flops, grid
+$(PARTITION)/layout/floorplan.sha256: $(PARTITION)/synth/netlist.v $(PARTITION_SDC) $(PARTITION_FLOW) \
+  $(addprefix flow/lane_partition/,floorplan.tcl macros.tcl regions.tcl pins.tcl scan_swap.tcl bank_registers.tcl pdn.tcl) FORCE
+	$(hash_inputs)
+$(PARTITION)/layout/floorplan.def: $(PARTITION)/layout/floorplan.sha256
+	$(LAYOUT_ENV) $(call layout,flow/lane_partition/floorplan.tcl,$(@D)/floorplan.log)
+
+# placement and scan chains
+$(PARTITION)/layout/place.sha256: $(PARTITION)/layout/floorplan.def $(PARTITION_SDC) $(PARTITION_FLOW) \
+  $(addprefix flow/lane_partition/,place.tcl scan_stitch.tcl clock_gates.tcl reports.tcl) FORCE
+	$(hash_inputs)
+$(PARTITION)/layout/place.def: $(PARTITION)/layout/place.sha256
+	$(LAYOUT_ENV) $(call layout,flow/lane_partition/place.tcl,$(@D)/place.log)
+
+# constraints, macros and supplies of the placed partition
+checks: $(PARTITION)/layout/place.def
+	$(LAYOUT_ENV) $(call layout,flow/lane_partition/checks.tcl,$(PARTITION)/layout/checks.log)
+
+# the placed netlist against the RTL
+equiv: $(PARTITION)/equiv/passed
+$(PARTITION)/equiv/inputs.sha256: $(PARTITION)/layout/place.def $(PARTITION)/synth/netlist.v $(PARTITION_RTL) \
+  tools/equivalence.sh tools/drop_port.py FORCE
+	$(hash_inputs)
+$(PARTITION)/equiv/passed: $(PARTITION)/equiv/inputs.sha256
+	$(call equivalence,lane_partition,$(PARTITION)/layout/place.v,$(PARTITION)/synth/stages,$(@D),$(PARTITION_RTL)) > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+	@touch $@
+
+# sign-off's early checks of constraints on each level
+early: early-partition early-top
+early-partition: $(PARTITION)/layout/place.def
+	$(SIGNOFF) run signoff/lane_partition.toml --early $<
+early-top: $(if $(wildcard flow/meltwater.mk),$(MELTWATER_EARLY_INPUT),build/meltwater/synth/netlist.v)
+	$(SIGNOFF) run signoff/meltwater.toml --early $<
+
+# floorplan and scan targets
+check-floorplan: $(PARTITION)/layout/place.def
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(PARTITION)/layout/floorplan.def --placed $< --flow flow/lane_partition
+
+# picture of the placed partition
+image: $(PARTITION)/layout/place.png
+$(PARTITION)/layout/place.png: $(PARTITION)/layout/place.def flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_init -exit flow/common/image.tcl > $(@D)/image.log 2>&1
+
+# first synthesis at each allowed decode width, in scratch copies of the RTL
+WIDTHS := 3 4 5
+widths: $(foreach width,$(WIDTHS),$(PARTITION)/widths/$(width)/cells.rpt)
+.PRECIOUS: $(PARTITION)/widths/%/inputs.sha256
+$(PARTITION)/widths/%/inputs.sha256: $(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl FORCE
+	$(hash_inputs)
+$(PARTITION)/widths/%/cells.rpt: $(PARTITION)/widths/%/inputs.sha256
+	@mkdir -p $(@D)/rtl
+	cp $(PARTITION_RTL) $(@D)/rtl/
+	sed -i -E 's/(localparam int DECODE_WIDTH = )[0-9]+;/\1$*;/' $(@D)/rtl/meltwater_pkg.sv
+	$(call synthesize,lane_partition,$(@D),$(PARTITION_SDC),$(addprefix $(@D)/,$(PARTITION_RTL))) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# the partition's flow through global placement, as continuous integration runs it
+ci-flow: place
+	$(MAKE) checks
+	$(MAKE) equiv
+	$(MAKE) early-partition
+	$(MAKE) early-top
+	$(MAKE) check-floorplan
+
+# the testbench and the lock, then the flow
+ci-bench:
+	$(SIGNOFF) run signoff/meltwater.toml --only lock,design,bench --out build/signoff/meltwater.ci
+
+ci: ci-bench ci-flow
+
+clean-partition:
+	rm -rf $(PARTITION)
+
+# each bad input under tests/cases/floorplan must fail the named check
+check-floorplan-faults: $(PARTITION)/layout/place.def
+	@for fault in tests/cases/floorplan/*.sed; do \
+	  expected=$$(sed -n 's/^# fails: //p' $$fault); \
+	  sed -f $$fault $< > $(PARTITION)/layout/fault.def; \
+	  if $(PYTHON) scripts/check_floorplan.py --floorplan $(PARTITION)/layout/floorplan.def \
+	      --placed $(PARTITION)/layout/fault.def --flow flow/lane_partition > $(PARTITION)/layout/fault.log; then \
+	    echo "$$fault: passed, '$$expected' expected to fail"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$expected" $(PARTITION)/layout/fault.log || { echo "$$fault: '$$expected' did not fail"; exit 1; }; \
+	done
+
+# each bad input under tests/cases/flow_checks must fail the flow's own checks
+checks-faults: $(PARTITION)/layout/place.def
+	@for fault in tests/cases/flow_checks/*.sdc; do \
+	  expected=$$(sed -n 's/^# fails: //p' $$fault); \
+	  cat $(PARTITION_SDC) $$fault > $(PARTITION)/layout/fault.sdc; \
+	  if $(LAYOUT_ENV) SDC=$(PARTITION)/layout/fault.sdc $(call layout_status,flow/lane_partition/checks.tcl,$(PARTITION)/layout/fault_checks.log); then \
+	    echo "$$fault: passed, '$$expected' expected to fail"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$expected" $(PARTITION)/layout/fault_checks.log || { echo "$$fault: '$$expected' did not fail"; exit 1; }; \
+	done

@@ -1,0 +1,57 @@
+include = "signoff/lane_partition.limits.toml"
+design = "designs/lane_partition.json"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Partition budgets: every port but the clock, reset and scan controls is
+# registered on both sides of the boundary, so each side gets about half of
+# the period (see the constraints).
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_partition_shift.sdc"]
+
+# scan flops, their enable and the chains come in with the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "registers become scan flops after the floorplan and are stitched into four chains after placement; scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift u_reset_sync passes rst_n straight to the registers, and the tester holds it inactive while the chains shift"
+
+[files]
+synth = "build/lane_partition/synth/netlist.v"
+def = "build/lane_partition/final/final.def"
+gds = "build/lane_partition/final/final.gds"
