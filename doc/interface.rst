@@ -138,7 +138,7 @@ Ports of ``meltwater``
      - 1
      - ``fabric_clk``
      - HREADYOUT of this slave
-     - high, or low for a held transfer
+     - low
    * - ``ahb_hresp``
      - out
      - 1
@@ -695,8 +695,12 @@ domain alone never causes a transfer in another domain.
      - stopped, with no done cause. CONFIG, STATUS, BIST_RESULT and
        BIST_ADDRESS read 0 afterwards, and the counts are undefined
    * - AHB-Lite
-     - core registers get ERROR, and so does an access to a core register
-       in progress when the reset is asserted. IRQ_STATUS, IRQ_ENABLE and
+     - an access to a core register gets ERROR while the core is in reset
+       and for seven ``core_clk`` cycles after it is released. So does an
+       access to a core register in progress when the reset is asserted,
+       unless the core had performed it and its answer reached the fabric
+       side first, in which case it ends OKAY. A write answered ERROR has
+       not been performed since the reset. IRQ_STATUS, IRQ_ENABLE and
        ``irq`` are unaffected
    * - interrupt causes
      - the reset sets none, and a cause raised in the last few cycles
@@ -717,15 +721,20 @@ domain alone never causes a transfer in another domain.
    * - Item
      - Outcome
    * - AHB-Lite
-     - ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata`` 0,
-       except for a held transfer
+     - ``ahb_hreadyout`` low, ``ahb_hresp`` low and ``ahb_hrdata`` 0, so
+       the slave gives wait states and takes no transfer
    * - held transfer
      - a transfer whose address phase is sampled while the slave is in
        reset, or whose data phase is in progress when the reset is
-       asserted, is held with ``ahb_hreadyout`` low until the reset ends and
-       then gets the two-cycle ERROR. A write to a core register among them
-       has taken effect once if the core had taken its request, and
-       otherwise none
+       asserted, is held until the reset ends and then gets the two-cycle
+       ERROR. A write to a core register among them has taken effect once
+       if the core had taken its request, and otherwise none
+   * - end of the reset
+     - the slave always gives the two-cycle ERROR once, which only a held
+       transfer sees. If ``ahb_hready`` is high at an edge while
+       ``ahb_hreadyout`` is low, no data phase of this slave is waiting,
+       so the ERROR is dropped and an address phase at that edge is served
+       normally
    * - ``irq``, IRQ_STATUS, IRQ_ENABLE
      - low, 0 and 0. Causes that the core raises during the reset, or
        shortly before it, may be set when it ends

@@ -19,6 +19,7 @@ module ahb_slave (
   output logic [4:0]  request_index,
   output logic        request_write,
   output logic [31:0] request_data,
+  input  logic        request_seen,
   input  logic        acknowledge,
   input  logic        acknowledge_error,
   input  logic [31:0] read_data,
@@ -29,6 +30,7 @@ module ahb_slave (
 );
 
   typedef enum logic [2:0] {
+    RECOVER,
     IDLE,
     DECODE,
     REQUEST,
@@ -39,15 +41,10 @@ module ahb_slave (
   localparam int REFUSED_BIT = 5;
 
   state_t      state;
-  logic        started;
   logic [1:0]  settle;
   logic        hreadyout_q;
-  logic        phase;
-  logic        held;
-  logic        outstanding;
-  logic        held_error_first;
-  logic        held_error_second;
   logic        hresp_q;
+  logic        phase;
   logic [11:0] address;
   logic        write;
   logic [2:0]  size;
@@ -58,7 +55,10 @@ module ahb_slave (
   logic        irq_enable_select;
   logic        bad_access;
   logic        core_running;
+  logic        request_seen_sync;
   logic        acknowledge_sync;
+  logic        acknowledge_error_sync;
+  logic        handshake_idle;
   logic        cause_request_sync;
   logic        cause_take;
   logic [5:0]  irq_status;
@@ -76,11 +76,25 @@ module ahb_slave (
     .data_out(core_running)
   );
 
+  bit_sync u_request_seen_sync (
+    .clock(clock),
+    .reset_n(1'b1),
+    .data_in(request_seen),
+    .data_out(request_seen_sync)
+  );
+
   bit_sync u_acknowledge_sync (
     .clock(clock),
     .reset_n(1'b1),
     .data_in(acknowledge),
     .data_out(acknowledge_sync)
+  );
+
+  bit_sync u_acknowledge_error_sync (
+    .clock(clock),
+    .reset_n(1'b1),
+    .data_in(acknowledge_error),
+    .data_out(acknowledge_error_sync)
   );
 
   bit_sync u_cause_request_sync (
@@ -101,32 +115,8 @@ module ahb_slave (
     end
   end
 
-  // these flops have no reset. outstanding marks a data phase of this slave that is not yet
-  // complete, so a reset that cuts it holds the transfer instead of ending it as OKAY. held
-  // catches such a transfer, and any address phase that arrives while the slave is held in
-  // reset, up to the second edge after fabric_rst_n rises, and stalls it until the reset ends.
-  // two flops of their own then give the error, so that an unknown power-up value never reaches
-  // the transfer state
-  always_ff @(posedge clock) begin
-    outstanding <= phase || (outstanding && !ahb_hreadyout);
-  end
-
-  always_ff @(posedge clock) begin
-    held <= !started && (held || phase || outstanding);
-  end
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      held_error_first <= 1'b0;
-      held_error_second <= 1'b0;
-    end else begin
-      held_error_first <= !started && held;
-      held_error_second <= held_error_first;
-    end
-  end
-
-  assign ahb_hreadyout = started ? (hreadyout_q && !held_error_first) : !(held || outstanding);
-  assign ahb_hresp = hresp_q || held_error_first || held_error_second;
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp = hresp_q;
 
   // decode
   assign index = address[11:2];
@@ -138,11 +128,8 @@ module ahb_slave (
                     || !(core_register || irq_status_select || irq_enable_select)
                     || (write && read_only);
 
-  assign request_index = address[6:2];
-  assign request_write = write;
-
-  // the first core request after a fabric reset waits three cycles, so that an acknowledge of a
-  // request cut off by the reset has arrived before the line is trusted
+  // the first core request after a fabric reset waits three cycles, so that the answer to a
+  // request cut off by the reset has come and gone before the lines are trusted
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       settle <= 2'd0;
@@ -150,6 +137,8 @@ module ahb_slave (
       settle <= settle + 2'd1;
     end
   end
+
+  assign handshake_idle = (settle == 2'd3) && !request_seen_sync && !acknowledge_sync && !acknowledge_error_sync;
 
   // STATUS.refused lives in IRQ_STATUS
   always_comb begin
@@ -160,17 +149,35 @@ module ahb_slave (
   end
 
   // transfer
+  // HREADYOUT is low from reset, so a transfer caught by the reset is stalled, and every release
+  // starts with the two-cycle ERROR. HREADY high while HREADYOUT is low shows that no data phase of
+  // this slave is waiting, and then the ERROR is dropped
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      state <= IDLE;
-      started <= 1'b0;
-      hreadyout_q <= 1'b1;
+      state <= RECOVER;
+      hreadyout_q <= 1'b0;
       hresp_q <= 1'b0;
       ahb_hrdata <= '0;
       request <= 1'b0;
     end else begin
-      started <= 1'b1;
       case (state)
+        RECOVER, ERROR: begin
+          if (ahb_hready) begin
+            hresp_q <= 1'b0;
+            if (phase) begin
+              state <= DECODE;
+            end else begin
+              state <= IDLE;
+              hreadyout_q <= 1'b1;
+            end
+          end else if (state == RECOVER) begin
+            state <= ERROR;
+            hresp_q <= 1'b1;
+          end else begin
+            state <= IDLE;
+            hreadyout_q <= 1'b1;
+          end
+        end
         IDLE: begin
           hresp_q <= 1'b0;
           if (phase) begin
@@ -196,41 +203,40 @@ module ahb_slave (
           if (!core_running) begin
             state <= ERROR;
             hresp_q <= 1'b1;
-          end else if (settle == 2'd3 && !acknowledge_sync) begin
+          end else if (handshake_idle) begin
             state <= WAIT;
             request <= 1'b1;
           end
         end
         WAIT: begin
-          if (acknowledge_sync) begin
-            request <= 1'b0;
-            if (acknowledge_error) begin
-              state <= ERROR;
-              hresp_q <= 1'b1;
-            end else begin
-              state <= IDLE;
-              hreadyout_q <= 1'b1;
-              if (!write) begin
-                ahb_hrdata <= core_value;
-              end
-            end
-          end else if (!core_running) begin
+          if (acknowledge_error_sync) begin
             request <= 1'b0;
             state <= ERROR;
             hresp_q <= 1'b1;
+          end else if (acknowledge_sync) begin
+            request <= 1'b0;
+            state <= IDLE;
+            hreadyout_q <= 1'b1;
+            if (!write) begin
+              ahb_hrdata <= core_value;
+            end
           end
-        end
-        default: begin
-          state <= IDLE;
-          hreadyout_q <= 1'b1;
         end
       endcase
     end
   end
 
+  // request payload, held while the core may still sample it
   always_ff @(posedge clock) begin
     if (state == DECODE) begin
       request_data <= ahb_hwdata;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (state == REQUEST && handshake_idle) begin
+      request_index <= address[6:2];
+      request_write <= write;
     end
   end
 

@@ -94,6 +94,7 @@ module meltwater
   logic [4:0]                              request_index;
   logic                                    request_write;
   logic [31:0]                             request_data;
+  logic                                    request_seen;
   logic                                    acknowledge;
   logic                                    acknowledge_error;
   logic [31:0]                             read_data;
@@ -306,6 +307,7 @@ module meltwater
     .request_index(request_index),
     .request_write(request_write),
     .request_data(request_data),
+    .request_seen(request_seen),
     .acknowledge(acknowledge),
     .acknowledge_error(acknowledge_error),
     .read_data(read_data),
@@ -340,6 +342,7 @@ module meltwater
     .request_index(request_index),
     .request_write(request_write),
     .request_data(request_data),
+    .request_seen(request_seen),
     .acknowledge(acknowledge),
     .acknowledge_error(acknowledge_error),
     .read_data(read_data),

@@ -8,6 +8,7 @@ module register_file
   input  logic [4:0]                               request_index,
   input  logic                                     request_write,
   input  logic [31:0]                              request_data,
+  output logic                                     request_seen,
   output logic                                     acknowledge,
   output logic                                     acknowledge_error,
   output logic [31:0]                              read_data,
@@ -33,12 +34,12 @@ module register_file
   localparam logic [31:0] ID_VALUE = 32'h4D57_0100;
 
   logic        request_sync;
+  logic [2:0]  quiet;
   logic        stale;
+  logic        take;
   logic        perform;
   logic [31:0] read_value;
 
-  // the request synchronizer has no reset, so that a request left up across a core reset is
-  // answered with an error and never performed
   bit_sync u_request_sync (
     .clock(clock),
     .reset_n(1'b1),
@@ -46,27 +47,42 @@ module register_file
     .data_out(request_sync)
   );
 
+  // answer side of the handshake
+  // request_seen and acknowledge_error have no reset, so that a request is answered while the core
+  // is held in reset. request_seen also tells the fabric side that a dropped request has been seen
+  always_ff @(posedge clock) begin
+    request_seen <= request_sync;
+  end
+
+  assign take = request_sync & ~request_seen;
+
+  // the fabric side can raise a request up to three of its cycles after this reset is asserted,
+  // before it sees the reset, and after a short reset that request reaches the core only once the
+  // reset is over. every new request is refused for seven cycles after the release, so that it is
+  // answered with an error and never performed
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      quiet <= 3'd7;
+    end else if (quiet != 3'd0) begin
+      quiet <= quiet - 3'd1;
+    end
+  end
+
+  assign stale = (quiet != 3'd0);
+  assign perform = take & ~stale;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       acknowledge <= 1'b0;
-      stale <= 1'b1;
-    end else if (!request_sync) begin
-      acknowledge <= 1'b0;
-      stale <= 1'b0;
-    end else if (!acknowledge) begin
-      acknowledge <= 1'b1;
+    end else begin
+      acknowledge <= request_sync & (acknowledge | perform);
     end
   end
 
-  // the answer has no reset, because a core reset drops the acknowledge at once but the fabric
-  // side sees that two of its edges later and may take the answer in between
+  // error answer, also for a request performed before a reset that has since undone it
   always_ff @(posedge clock) begin
-    if (request_sync && !acknowledge) begin
-      acknowledge_error <= stale;
-    end
+    acknowledge_error <= request_sync & (acknowledge_error | stale);
   end
-
-  assign perform = request_sync & ~acknowledge & ~stale;
 
   // reads
   always_comb begin
