@@ -469,10 +469,13 @@ already moves the TAP.
 
 A reset of one domain alone returns that domain's side of every crossing to
 idle, never produces a transfer on the other side, and holds the domain's
-ports idle while it lasts. The synchronizers on handshake lines have no reset,
-so that each side sees the other's real state right after its own reset, and
-a request left up across a reset of the receiving side is answered as stale.
-The outcome at every port is tabulated in the Interface, section Resets.
+ports idle while it lasts. Once the fabric side has raised a request, only the
+core's answer decides the response: the core answers on separate performed
+and refused lines, refuses every request that it first sees during its reset
+or in the seven cycles after it, and keeps its refusal logic out of reset so
+that a long core reset ends in ERROR and never stalls the bus. A new request
+waits until the core has seen the last one drop. The outcome at every port is
+tabulated in the Interface, section Resets.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -484,9 +487,14 @@ The outcome at every port is tabulated in the Interface, section Resets.
      - fabric, core
      - level request through ``bit_sync``, payload held while the request is
        up
-   * - acknowledge, error flag, read data
+   * - performed and refused answers, read data
      - core, fabric
-     - level acknowledge through ``bit_sync``, payload held
+     - one ``bit_sync`` on each answer line, read data held while the answer
+       is up
+   * - request seen low
+     - core, fabric
+     - ``bit_sync``, so that a new request waits for the core to see the last
+       one drop
    * - core out of reset
      - core, fabric
      - the core's synchronized reset through ``bit_sync``

@@ -3,6 +3,7 @@ design = "designs/lane_partition.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 # Partition budgets: every port but the clock, reset and scan controls is
 # registered on both sides of the boundary, so each side gets about half of
