@@ -24,7 +24,7 @@ endef
 FORCE:
 
 .PHONY: synth floorplan place checks equiv early early-partition early-top check-floorplan \
-  image widths ci ci-bench ci-flow check-floorplan-faults checks-faults clean-partition FORCE
+  image widths ci ci-bench ci-partition-bench model-check ci-flow check-floorplan-faults checks-faults clean-partition FORCE
 
 synth: $(PARTITION)/synth/netlist.v
 floorplan: $(PARTITION)/layout/floorplan.def
@@ -99,11 +99,30 @@ ci-flow: place
 	$(MAKE) early-top
 	$(MAKE) check-floorplan
 
-# the testbench and the lock, then the flow
+# the lock, the design and the testbench at both levels, mutants at the top
 ci-bench:
-	$(SIGNOFF) run signoff/meltwater.toml --only lock,design,bench --out build/signoff/meltwater.ci
+	$(SIGNOFF) run signoff/meltwater.toml --only $(CI_CHECKS) --out build/signoff/meltwater.ci
+ci-partition-bench:
+	$(SIGNOFF) run signoff/lane_partition.toml --only lock,design,bench --out build/signoff/lane_partition.ci
+CI_CHECKS ?= lock,design,bench,mutants
 
-ci: ci-bench ci-flow
+# the reference model decodes what it encodes, and rejects a corrupted stream
+model-check:
+	$(PYTHON) model/meltwater_model.py
+	@if $(PYTHON) model/meltwater_model.py --corrupt > build/model_corrupt.log 2>&1; then \
+	  echo "model check passed a corrupted stream"; exit 1; fi
+
+# every step runs, and the last line counts them
+CI_STEPS := model-check ci-bench ci-partition-bench ci-flow check-floorplan-faults checks-faults
+ci:
+	@mkdir -p build
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-partition:
 	rm -rf $(PARTITION)
