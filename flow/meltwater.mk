@@ -1,0 +1,67 @@
+TOP := build/meltwater
+TOP_RTL := rtl/meltwater_pkg.sv $(filter-out rtl/meltwater_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC := constraints/meltwater_func.sdc
+TOP_PARTITION_FLOORPLAN := build/lane_partition/layout/floorplan
+TOP_PARTITION_LEF ?= $(TOP)/abstract/lane_partition.lef
+TOP_PARTITION_LIB ?= build/lane_partition/views/lane_partition_slow.lib
+TOP_COMMON := flow/meltwater/settings.tcl flow/meltwater/load.tcl flow/common/tracks.tcl
+TOP_LAYOUT_ENV = RESULTS=$(TOP)/layout NETLIST=$(TOP)/synth/netlist.v SDC=$(TOP_SDC) \
+  PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_SLOW_LIB=$(TOP_PARTITION_LIB)
+# optional prefix for the router's command, such as a CPU pinning
+TOP_RUN ?=
+MELTWATER_EARLY_INPUT := $(TOP)/layout/place.def
+
+.PHONY: top-abstract top-synth top-floorplan top-scan top-grid top-place top-image
+
+top-abstract: $(TOP_PARTITION_LEF)
+top-synth: $(TOP)/synth/netlist.v
+top-floorplan: $(TOP)/layout/floorplan.def
+top-scan: $(TOP)/layout/scan.def
+top-grid: $(TOP)/layout/grid.def
+top-place: $(TOP)/layout/place.def
+top-image: $(TOP)/layout/place.png
+
+# early abstract of the partition, from its floorplan
+$(TOP)/abstract/inputs.sha256: $(TOP_PARTITION_FLOORPLAN).def flow/meltwater/abstract.tcl FORCE
+	$(hash_inputs)
+$(TOP)/abstract/lane_partition.lef: $(TOP)/abstract/inputs.sha256
+	PARTITION_FLOORPLAN=$(TOP_PARTITION_FLOORPLAN).odb ABSTRACT=$@ $(TOP_RUN) \
+	  $(call layout,flow/meltwater/abstract.tcl,$(@D)/abstract.log)
+
+# synthesis, with the partitions as black boxes timed by their view where one exists
+$(TOP)/synth/inputs.sha256: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(wildcard $(TOP_PARTITION_LIB)) FORCE
+	$(hash_inputs)
+$(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sha256
+	$(call synthesize_top,meltwater,$(@D),$(TOP_SDC),$(TOP_RTL),lane_partition,$(wildcard $(TOP_PARTITION_LIB))) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# outline, partitions and pins
+$(TOP)/layout/floorplan.sha256: $(TOP)/synth/netlist.v $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_COMMON) \
+  flow/meltwater/floorplan.tcl flow/meltwater/pins.tcl FORCE
+	$(hash_inputs)
+$(TOP)/layout/floorplan.def: $(TOP)/layout/floorplan.sha256
+	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/floorplan.tcl,$(@D)/floorplan.log)
+
+# scan flops
+$(TOP)/layout/scan.sha256: $(TOP)/layout/floorplan.def $(TOP_COMMON) flow/meltwater/scan.tcl FORCE
+	$(hash_inputs)
+$(TOP)/layout/scan.def: $(TOP)/layout/scan.sha256
+	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/scan.tcl,$(@D)/scan.log)
+
+# power grid and taps
+$(TOP)/layout/grid.sha256: $(TOP)/layout/scan.def $(TOP_COMMON) flow/meltwater/grid.tcl FORCE
+	$(hash_inputs)
+$(TOP)/layout/grid.def: $(TOP)/layout/grid.sha256
+	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/grid.tcl,$(@D)/grid.log)
+
+# placement and scan chains
+$(TOP)/layout/place.sha256: $(TOP)/layout/grid.def $(TOP_COMMON) $(wildcard $(TOP_PARTITION_LIB)) \
+  flow/meltwater/place.tcl flow/meltwater/stitch.tcl FORCE
+	$(hash_inputs)
+$(TOP)/layout/place.def: $(TOP)/layout/place.sha256
+	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/place.tcl,$(@D)/place.log)
+
+# picture of the placed top
+$(TOP)/layout/place.png: $(TOP)/layout/place.def flow/meltwater/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ PARTITION_LEF=$(TOP_PARTITION_LEF) \
+	  openroad -no_init -exit flow/meltwater/image.tcl > $(@D)/image.log 2>&1

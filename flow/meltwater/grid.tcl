@@ -1,0 +1,194 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/load.tcl
+load_stage scan
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+
+set partitions [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  $inst getName
+}]]
+set first [$block findInst [lindex $partitions 0]]
+set second [$block findInst [lindex $partitions 1]]
+set partition_left [expr {[[$first getBBox] xMin] / double($dbu)}]
+set partition_right [expr {[[$first getBBox] xMax] / double($dbu)}]
+set partition_pitch [expr {([[$second getBBox] xMin] - [[$first getBBox] xMin]) / double($dbu)}]
+set channel_centre [expr {($partition_right + $partition_left + $partition_pitch) / 2.0}]
+set last_partition_right [expr {[[[$block findInst [lindex $partitions end]] getBBox] xMax] / double($dbu)}]
+
+# top of the partitions' TopMetal1 supply pins
+set supply_top 0
+foreach mterm [[$first getMaster] getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$mterm getMPins] {
+    foreach box [$pin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        set supply_top [expr {max($supply_top, [$box yMax])}]
+      }
+    }
+  }
+}
+set supply_top [expr {([[$first getBBox] yMin] + $supply_top) / double($dbu)}]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, TopMetal1 in the strip, channels and margins, TopMetal2 over the die
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
+
+# The TopMetal1 pitch divides the partition pitch, so one pair lands in the middle of every
+# channel. The pattern keeps out of the side margins, which have pairs of their own.
+set tm1_pitch [expr {$partition_pitch / $tm1_pairs_per_partition}]
+set tm1_offset [expr {fmod($channel_centre - $core_left - ($tm1_width + $tm1_spacing) / 2.0, $tm1_pitch)}]
+if {$core_left + $tm1_offset - $tm1_width / 2.0 < $partition_left} {
+  set tm1_offset [expr {$tm1_offset + $tm1_pitch}]
+}
+set tm1_count [expr {int(floor(($last_partition_right - $core_left - $tm1_offset - 2 * $tm1_width - $tm1_spacing) \
+  / $tm1_pitch)) + 1}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing -pitch $tm1_pitch \
+  -offset $tm1_offset -number_of_straps $tm1_count
+
+# Each side margin gets a pair as far from the partition as the spacing of wide TopMetal1 asks,
+# or pdngen trims the strap next to the partition.
+set west_vdd [expr {$partition_left - $tm1_margin_clearance - 1.5 * $tm1_width - $tm1_edge_spacing}]
+set east_vdd [expr {$last_partition_right + $tm1_margin_clearance + $tm1_width / 2.0}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_edge_spacing \
+  -pitch [expr {$east_vdd - $west_vdd}] -offset [expr {$west_vdd - $core_left}] -number_of_straps 2 \
+  -allow_out_of_core
+
+# TopMetal2 straps end below the top of the partitions' supply pins, so that every strap, and
+# every piece that a north tap cuts from one, has vias down to them
+set strap_top [expr {min($core_top, $supply_top)}]
+set tm2_count [expr {int(floor(($strap_top - $core_bottom - $tm2_offset - $tm2_pitch / 2.0 - $tm2_width / 2.0) \
+  / $tm2_pitch)) + 1}]
+add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
+  -spacing [expr {$tm2_pitch / 2.0 - $tm2_width}] -offset $tm2_offset -number_of_straps $tm2_count \
+  -extend_to_boundary
+
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# Metal5 straps run parallel to the rails, so they get a grid of their own, or the channel
+# check of the rail grid takes them for the rails' next layer and fails in the channels.
+# They sit mid-row, clear of the rails' via stacks.
+define_pdn_grid -name strip -voltage_domains CORE -starts_with POWER
+set m5_pitch [expr {$strip_m5_rows * $row_height}]
+add_pdn_stripe -grid strip -layer Metal5 -width $strip_m5_width -pitch $m5_pitch \
+  -offset [expr {$row_height / 2.0}] -spacing [expr {$m5_pitch / 2.0 - $strip_m5_width}]
+add_pdn_connect -grid strip -layers {Metal5 TopMetal1}
+
+# the partitions' own TopMetal1 straps are their supply pins
+define_pdn_grid -name partitions -macro -cells $partition_master -halo 0
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+pdngen -dont_add_pins
+
+# TopMetal2 strap centres as pdngen lays them, from the core's bottom
+set strap_centres [dict create VDD {} VSS {}]
+for {set index 0} {$index < $tm2_count} {incr index} {
+  dict lappend strap_centres VDD [expr {$core_bottom + $tm2_offset + $index * $tm2_pitch}]
+  dict lappend strap_centres VSS [expr {$core_bottom + $tm2_offset + ($index + 0.5) * $tm2_pitch}]
+}
+
+# north taps: a stub from each rail's northmost strap to the edge; the lower rail's stub crosses
+# the northmost strap, which is cut open there, vias included
+proc open_strap {net_name x0 x1 y} {
+  set layer [[ord::get_db_tech] findLayer TopMetal2]
+  foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[$via getTopLayer] eq $layer && [$box xMax] > [microns $x0] && [$box xMin] < [microns $x1]
+            && [$box yMin] < [microns $y] && [$box yMax] > [microns $y]} {
+          odb::dbSBox_destroy $box
+        }
+      } elseif {[$box getTechLayer] eq $layer && [$box yMin] < [microns $y] && [$box yMax] > [microns $y]
+          && [$box xMin] < [microns $x0] && [$box xMax] > [microns $x1]} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $wire $layer $left $bottom [microns $x0] $top STRIPE
+        odb::dbSBox_create $wire $layer [microns $x1] $bottom $right $top STRIPE
+      }
+    }
+  }
+}
+
+set tm2 [$tech findLayer TopMetal2]
+set northmost [expr {[lindex [dict get $strap_centres VDD] end] > [lindex [dict get $strap_centres VSS] end] ? "VDD" : "VSS"}]
+set taps {}
+foreach fraction $north_tap_fractions {
+  set centre [expr {$fraction * $die_width}]
+  foreach net_name {VDD VSS} side {-1 1} {
+    set x [expr {round(($centre + $side * $north_tap_spacing / 2.0) / 4.0) * 4.0}]
+    set x0 [expr {$x - $tap_width / 2.0}]
+    set x1 [expr {$x + $tap_width / 2.0}]
+    if {$net_name ne $northmost} {
+      open_strap $northmost [expr {$x0 - $tap_clearance}] [expr {$x1 + $tap_clearance}] \
+        [lindex [dict get $strap_centres $northmost] end]
+    }
+    set y0 [expr {[lindex [dict get $strap_centres $net_name] end] - $tm2_width / 2.0}]
+    odb::dbSBox_create [odb::dbSWire_create [$block findNet $net_name] ROUTED] $tm2 \
+      [microns $x0] [microns $y0] [microns $x1] [microns $die_height] STRIPE
+    lappend taps $net_name north [list $x0 [expr {$die_height - $tap_length}] $x1 $die_height]
+  }
+}
+
+# side taps: strap ends at both side edges, on the straps nearest the heights given
+foreach fraction $side_tap_fractions {
+  set target [expr {$fraction * $die_height}]
+  foreach net_name {VDD VSS} {
+    set best {}
+    foreach centre [dict get $strap_centres $net_name] {
+      if {$best eq "" || abs($centre - $target) < abs($best - $target)} {
+        set best $centre
+      }
+    }
+    set y0 [expr {$best - $tm2_width / 2.0}]
+    set y1 [expr {$best + $tm2_width / 2.0}]
+    lappend taps $net_name west [list 0 $y0 $tap_length $y1]
+    lappend taps $net_name east [list [expr {$die_width - $tap_length}] $y0 $die_width $y1]
+  }
+}
+
+# taps are the only supply pins
+foreach net_name {VDD VSS} {
+  set bterm [odb::dbBTerm_create [$block findNet $net_name] $net_name]
+  $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setIoType INOUT
+  $bterm setSpecial
+}
+foreach {net_name edge box} $taps {
+  set pin [odb::dbBPin_create [$block findBTerm $net_name]]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $pin $tm2 [microns $x0] [microns $y0] [microns $x1] [microns $y1]
+  $pin setPlacementStatus FIRM
+  puts [format "tap %s %s: TopMetal2 (%.2f %.2f) (%.2f %.2f), centre (%.2f %.2f)" $net_name $edge $x0 $y0 $x1 $y1 \
+    [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage grid
