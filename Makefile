@@ -1,6 +1,11 @@
 include tools/tools.mk
 -include flow/meltwater.mk
 
+# process kit and the platform files of the open flow, where the machine keeps them
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
