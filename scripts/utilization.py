@@ -2,6 +2,7 @@
 less the SRAMs with their halos.
 
     python3 scripts/utilization.py build/lane_partition/layout/floorplan.def
+    python3 scripts/utilization.py --channels build/lane_partition/layout/place.def
 """
 import argparse
 import sys
@@ -50,11 +51,39 @@ def measure(design, macros, halo=HALO_UM):
             "placeable_area_um2": placeable, "utilization_pct": 100.0 * cell_area / placeable}
 
 
+def channels(design, macros, halo=HALO_UM):
+    """Cell area over the free area between each pair of banks whose pin
+    edges face each other, the rows between their halos."""
+    banks = sorted((box(component, macros) for component in design.components.values()
+                    if macros[component.master]["class"] == "BLOCK"), key=lambda outline: outline[1])
+    figures = {}
+    for pair, (lower, upper) in enumerate(zip(banks[0::2], banks[1::2])):
+        channel = (max(lower[0], upper[0]), lower[3] + halo, min(lower[2], upper[2]), upper[1] - halo)
+        area = (channel[2] - channel[0]) * (channel[3] - channel[1])
+        cells = 0.0
+        for component in design.components.values():
+            master = macros[component.master]
+            if master["class"] == "BLOCK" or component.master.startswith(NOT_COUNTED):
+                continue
+            outline = box(component, macros)
+            overlap = clip(outline, channel)
+            if overlap[2] > overlap[0] and overlap[3] > overlap[1]:
+                cells += (overlap[2] - overlap[0]) * (overlap[3] - overlap[1])
+        name = "channel_%d_%d" % (2 * pair, 2 * pair + 1)
+        figures[name + "_height_um"] = upper[1] - lower[3]
+        figures[name + "_utilization_pct"] = 100.0 * cells / area
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--channels", action="store_true", help="also the density of each bank channel")
     parser.add_argument("def_file")
     args = parser.parse_args()
-    figures = measure(read_def(args.def_file), kit_macros())
+    design = read_def(args.def_file)
+    figures = measure(design, kit_macros())
+    if args.channels:
+        figures.update(channels(design, kit_macros()))
     for name, value in figures.items():
         print("%s %.2f" % (name, value))
     return 0
