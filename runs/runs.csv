@@ -1,0 +1,34 @@
+run,rtl_cells,stage,wns_ns,tns_ns,wns_aimed_ns,tns_aimed_ns,hold_ns,overflow,drc,cell_area_um2,record
+synth-w3,15000,synthesis,0.08 (estimate),,,,,,,221467,synthesis_widths.rst
+synth-w4,16615,synthesis,0.08 (estimate),,,,,,,237167,synthesis_widths.rst
+synth-w5,19413,synthesis,0.05 (estimate),,,,,,,264792,synthesis_widths.rst
+place-first,16615,global placement,0.31,0.00,-1.86,-70.9,not timed (ideal clocks),not routed,,,first_placement.rst
+place-density-0.75,16708,global placement,0.43,0.00,-1.50,-78.1,not timed (ideal clocks),not routed,,,first_placement.rst
+place-density-0.85,16708,global placement,0.54,0.00,-1.53,-90.1,not timed (ideal clocks),not routed,,,first_placement.rst
+route-try-1,16708,global route failed (GRT-0116),,,,,,8% of the die over; 809 nets cross a 492-track edge,,,front_end_region.rst
+region-five-modules,16802,detailed placement failed (DPL-0036),,,,,,,,368111,front_end_region.rst
+region-three-modules,16802,global placement,-2.12,-11.9,-8.52,-1106.2,not timed (ideal clocks),not routed,,,front_end_region.rst
+compare-A-no-region,16802,global route,0.45 (-0.09 routed),0.00,-1.50,-70.0,not timed (ideal clocks),10% of the die over 115% (peak 203%),,319354,front_end_region.rst
+compare-B-front-end,16802,global route,0.38 (0.15 routed),0.00,-1.64,-86.4,not timed (ideal clocks),over adjusted capacity only,,312850,front_end_region.rst
+compare-C-kept-borders,16941,global placement,-1.10,-19.7,-5.69,-583.4,not timed (ideal clocks),not routed,,,front_end_region.rst
+compare-N-no-region,15486,global route,0.29 (-0.09 routed),0.00,-1.92,-105.7,not timed (ideal clocks),10% of the die over 115% (peak 203%),,308154,front_end_region.rst
+compare-F-front-end,15486,global route,0.77 (0.24 routed),0.00,-1.00,-41.3,not timed (ideal clocks),over adjusted capacity only,,305144,front_end_region.rst
+compare-R-channels,15486,global route,1.01 (0.88 routed),0.00,-0.95,-45.3,not timed (ideal clocks),16% of the die over 115% (peak 228%),,302192,front_end_region.rst
+compare-P-port-registers,15486,global route,0.78 (-1.59 routed),0.00,-3.06,-53.6,not timed (ideal clocks),8% of the die over 115% (peak 204%),,,front_end_region.rst
+place-front-end,15525,global placement,0.62 (0.05 routed),0.00,-0.91,-59.6,not timed (ideal clocks),over adjusted capacity only,,304825,front_end_region.rst
+pins-swapped,15525,global route,0.60 (-0.67 routed),0.00,-2.50,-247.3,not timed (ideal clocks),17% of the die over 115% (peak 208%),,,front_end_region.rst
+top-grid-abstract,3368,power grid,,,,,,,,,meltwater_grid.rst
+top-place-no-repair,3368,detailed placement (scratch partition view),-0.79,-1.75,,,not timed (ideal clocks),not routed,,,meltwater_place.rst
+top-place-repair,3368,detailed placement (scratch partition view),0.24,0.00,,,not timed (ideal clocks),not routed,,,meltwater_place.rst
+top-place-pipeline-regions,3368,detailed placement (scratch partition view),0.26,0.00,,,not timed (ideal clocks),not routed,,91174,meltwater_place.rst
+top-place-make,3361,detailed placement (partition paths not timed),2.45,0.00,,,not timed (ideal clocks),not routed,,81160,meltwater_place.rst
+top-grid-margin-pairs,3361,detailed placement (scratch partition view),0.91,0.00,,,not timed (ideal clocks),not routed,,,meltwater_grid.rst
+read-registers-at-pins,15525,global placement,0.43 (-1.87 routed; reset tree of buf_1 cells),0.00,-1.97,-63.6,not timed (ideal clocks),5% of the die over 115% (peak 135%),,,bank_read_registers.rst
+route-calibration,16802,detailed route (scratch copy),0.229 (sign-off),0.00,-2.48,-299,-0.19 (no hold repair),0,0,343560,signoff_calibration.rst
+place-plain-repair,15525,global placement,0.18 (-0.11 routed),0.00,,,not timed (ideal clocks),6% of the die over 115% (peak 134%),,281989,signoff_calibration.rst
+bist-pins-west,15525,global route,0.32 (0.10 routed),0.00,,,not timed (ideal clocks),over adjusted capacity only,,281579,bist_status_pins.rst
+route-calibration-2,15525,detailed route (scratch copy of the current floorplan),-1.10 (sign-off; clock gate enable behind an unbuffered gated branch),-20.9,,,-1.33 (no hold repair),0,0,,signoff_calibration.rst
+clock-gates-at-registers,15525,global placement (trial tree -0.42),0.25 (-0.18 routed),0.00,,,not timed (ideal clocks),over adjusted capacity only,,281579,clock_gates.rst
+top-place-current-view,3499,detailed placement (scratch partition view),0.52,0.00,,,not timed (ideal clocks),not routed,,92019,meltwater_place.rst
+top-place-current-make,3499,detailed placement (partition paths not timed),2.12,0.00,,,not timed (ideal clocks),not routed,,81568,meltwater_place.rst
+bank-channels,15525,global placement (measure of run clock-gates-at-registers),0.25,0.00,,,not timed (ideal clocks),over adjusted capacity only,,281579,bank_channels.rst
