@@ -29,7 +29,7 @@ endef
 FORCE:
 
 .PHONY: synth floorplan place checks equiv early early-partition early-top check-floorplan \
-  image widths ci ci-bench ci-partition-bench model-check ci-flow check-floorplan-faults checks-faults clean-partition FORCE
+  image views-early widths ci ci-bench ci-partition-bench model-check ci-flow check-floorplan-faults checks-faults clean-partition FORCE
 
 synth: $(PARTITION)/synth/netlist.v
 floorplan: $(PARTITION)/layout/floorplan.def
@@ -79,6 +79,21 @@ early-top: $(if $(wildcard flow/meltwater.mk),$(MELTWATER_EARLY_INPUT),build/mel
 check-floorplan: $(PARTITION)/layout/place.def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(PARTITION)/layout/floorplan.def --placed $< --flow flow/lane_partition
 
+# early views of the placed partition, each corner in a session of its own
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+views-early: $(foreach corner,slow typ fast,$(PARTITION)/views/lane_partition_$(corner).lib)
+$(PARTITION)/views/view.sdc: $(PARTITION_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+$(PARTITION)/views/lane_partition_%.lib: $(PARTITION)/layout/place.def $(PARTITION)/views/view.sdc flow/lane_partition/view.tcl
+	RESULTS=$(PARTITION)/layout VIEW_SDC=$(PARTITION)/views/view.sdc VIEW=$@ CORNER=$* \
+	  CELL_CORNER=$(CELL_CORNER_$*) SRAM_CORNER=$(SRAM_CORNER_$*) $(call layout,flow/lane_partition/view.tcl,$(@D)/view_$*.log)
+
 # picture of the placed partition
 image: $(PARTITION)/layout/place.png
 $(PARTITION)/layout/place.png: $(PARTITION)/layout/place.def flow/common/image.tcl
@@ -101,6 +116,7 @@ ci-flow: place
 	$(MAKE) checks
 	$(MAKE) equiv
 	$(MAKE) early-partition
+	$(MAKE) views-early
 	$(MAKE) early-top
 	$(MAKE) check-floorplan
 
