@@ -109,8 +109,9 @@ sign-off report of its level.
      - medium
      - The width is chosen with its throughput, and width 5 gains nothing
        over 4. Row C4 now excludes width 3.
-     - the run record of the first synthesis at each width, with the choice
-       and its throughput (open, no such run yet)
+     - run record "Decode width at the first synthesis" (15,000, 16,615 and
+       19,413 cells for widths 3, 4 and 5; width 4 kept, 15,917 hits per
+       1,000 cycles in ``test=workload``)
    * - R9
      - A 40 um channel between stacked banks leaves five rows (12,960 um2)
        for a bank's read register, forwarding, increments, BIST selects and
@@ -119,8 +120,9 @@ sign-off report of its level.
      - medium
      - The banks pair pin edge to pin edge around two 80 um channels (bank 0
        MX under bank 1 R0, bank 2 MX under bank 3 R0), at 52 to 57%.
-     - the run record of the first placed partition, with channel density
-       and global-route overflow (open, no such run yet)
+     - run record "Bank channel density" (61% and 57% placed, before the
+       clock tree) and the global-route figures of run record "Front-end
+       region". Detailed routing of the channels is open
    * - C1
      - Frames sent back to back: the top counted end codes, and saw a run's
        last end code several cycles after the partition had parsed it, when
@@ -139,10 +141,10 @@ sign-off report of its level.
        because ``ahb_hready`` comes from another slave, and the write is
        lost but answered OKAY.
      - high
-     - A register without reset catches a selected address phase during the
-       reset. The transfer is held with HREADYOUT low until the reset ends
-       and gets the two-cycle ERROR. Otherwise HREADYOUT is high during
-       reset.
+     - The slave gives wait states (HREADYOUT low) while it is in reset,
+       so a transfer caught by the reset waits, and it gives one two-cycle
+       ERROR when the reset ends. No flop without reset is needed, so the
+       outputs are the same from any start state once reset has acted.
      - ``test=resets`` with ``ahb_hready`` driven high independently
        (address phases while ``fabric_rst_n`` is low and on the first edge
        after it rises, reads and writes, also in mid-traffic)
@@ -154,8 +156,9 @@ sign-off report of its level.
      - ``scan_en`` is left unconstrained in the ``shift`` timing, so that
        capture paths on ``tck``, across the trees too, are timed and
        repaired for hold (Specification, section Test).
-     - open, because the partition's ``shift`` constraints still hold
-       ``scan_en`` at 1 and no ``shift`` timing report exists yet
+     - the ``shift`` constraints of both levels leave ``scan_en`` free and
+       pass the early sign-off. The ``shift`` timing report with hold
+       repair on the clock trees is open until the clock tree stage
    * - C4
      - A decode width of 3 cannot meet the 18-cycle landing: a word of 32
        one-bit codewords needs 11 groups, and the last lands at edge 19.
@@ -171,8 +174,8 @@ sign-off report of its level.
      - medium
      - The transfer is held through the reset and answered with ERROR, like
        one caught during the reset (Interface, section Resets).
-     - open, because ``test=resets`` cuts such a transfer without checking
-       its response, and the slave does not yet hold it
+     - ``test=resets`` (a core-register read in flight when
+       ``fabric_rst_n`` falls)
    * - W2
      - With ``readout_valid`` and ``readout_ready`` both registered at the
        partition boundary, a valid and ready handshake cannot carry one
@@ -184,8 +187,7 @@ sign-off report of its level.
        room for three permitted beats (Interface, section Ports of
        ``lane_partition``).
      - readout checks of every run, with ``readout_ready`` high 40% of the
-       time in ``test=saturate``. Open until the readout merge follows the
-       permission rule
+       time in ``test=saturate`` and 70% in ``test=random``
    * - W3
      - March B's fail flags and addresses are never seen set in simulation,
        because the testbench cannot place a fault in a macro.
