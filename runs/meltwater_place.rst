@@ -88,3 +88,21 @@ Not checked: hold, the clock tree's latencies (the scratch view has none),
 and routing. The shift mode at placement read +3.15 ns of setup and +0.22 ns
 of hold with ideal clocks. A global route of the placed top stayed within the
 free tracks.
+
+Views in the flow
+-----------------
+
+The make flow now writes early views of the placed partition (``make
+views-early``: slow, typical and fast, each in a session of its own, from the
+partition's functional constraints without the driving cell, with placement
+parasitics). The top's synthesis, placement and early sign-off read them, so
+the boundary paths are timed in the flow itself::
+
+   worst slack max 0.52
+   tns max 0.00
+   u_partition3 -> scan_out[15]   (4.0 ns output delay in func)   0.52 ns
+
+The figure equals the scratch view's, since both come from the same placed
+partition. The early sign-off of the top with these views passes its
+constraint checks (lock, constrained, exceptions, sdc).
+

@@ -32,3 +32,4 @@ clock-gates-at-registers,15525,global placement (trial tree -0.42),0.25 (-0.18 r
 top-place-current-view,3499,detailed placement (scratch partition view),0.52,0.00,,,not timed (ideal clocks),not routed,,92019,meltwater_place.rst
 top-place-current-make,3499,detailed placement (partition paths not timed),2.12,0.00,,,not timed (ideal clocks),not routed,,81568,meltwater_place.rst
 bank-channels,15525,global placement (measure of run clock-gates-at-registers),0.25,0.00,,,not timed (ideal clocks),over adjusted capacity only,,281579,bank_channels.rst
+top-place-early-views,3499,detailed placement (early views of the placed partition),0.52,0.00,,,not timed (ideal clocks),not routed,,,meltwater_place.rst
