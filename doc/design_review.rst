@@ -195,3 +195,14 @@ sign-off report of its level.
      - None in the design. A macro model with a fault, used by one run,
        would cover it.
      - open
+   * - W4
+     - A burst of words of four codewords offered one a cycle to an idle
+       lane during a run: every lane holds ``laneN_ready`` low for two
+       cycles near the start of the burst, because the parser computes a
+       word's lengths again when its last codeword runs into a word that
+       arrived later.
+     - low
+     - None. The sustained rate stays one word a cycle, the Interface now
+       bounds the drop at two cycles, and the throughput goal is met.
+     - ``test=format`` (the burst, with the drop checked against two
+       cycles), ``test=random`` (``FIGURE full_rate_words_per_kcycle``)
