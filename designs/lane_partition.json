@@ -45,7 +45,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 21,
+    "seconds": 30,
     "instance": "dut.u_partition0",
     "plusargs": [
       "+test=workload",

@@ -67,7 +67,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 21,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=latency",
