@@ -74,7 +74,9 @@ sign-off report of its level.
      - ``reset_sync`` passes its port straight through when ``scan_mode`` =
        1, and ``trst_n`` is released without a synchronizer.
      - ``test=tap`` (IDCODE from the first ``tck`` edge after ``trst_n``
-       rises). The scan shift simulation through every chain is open.
+       rises), ``test=scan`` (with ``scan_mode`` = 1 a reset released takes
+       effect at the first ``tck`` edge). The scan shift simulation through
+       every chain of the netlist is open.
    * - R6
      - Sign-off computed IR drop at the workload's average power, and a run
        of 8 frames with its readout averages about 0.38 of peak SRAM energy,
@@ -192,9 +194,11 @@ sign-off report of its level.
      - March B's fail flags and addresses are never seen set in simulation,
        because the testbench cannot place a fault in a macro.
      - low
-     - None in the design. A macro model with a fault, used by one run,
-       would cover it.
-     - open
+     - None in the design. The testbench's own model of the SRAM plants
+       stuck-at faults named by a plusarg, and is used in place of the
+       kit's model in every simulation.
+     - ``test=bist_fault`` (six faults in four partitions, stuck at 0 and
+       at 1, results through the registers and the TAP)
    * - W4
      - A burst of words of four codewords offered one a cycle to an idle
        lane during a run: every lane holds ``laneN_ready`` low for two
