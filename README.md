@@ -19,7 +19,8 @@ the east edge, the front end below bank 0, every port on the south edge.*
 **Status: not signed off.** Both levels are synthesized at full size and
 placed on their designed floorplans. Clock trees, routing, GDS and the whole
 sign-off run are not done yet, so hold, IR drop, current density, DRC and LVS
-are not measured. The figures below come from commit `FIGURES_COMMIT`.
+are not measured. The figures below come from commit `f6dde74`, with the
+build folders that `make ci`, `make views-early` and `make top-place` leave.
 
 ## Targets and results
 
@@ -32,9 +33,10 @@ are not measured. The figures below come from commit `FIGURES_COMMIT`.
 | Hit landing without conflicts | within 18 core cycles | 15 (sustained), 17 (dense word), 16 (conflict-free random) | testbench runs `workload`, `latency`, `random` |
 | Static IR drop at 1.25 times peak | 0.96% top, 0.64% partition | not measured; top grid estimate 0.85% (VSS) | runs/meltwater_grid.rst (estimate) |
 | Strap and via current density at 1.25 times peak | under 70% of the DC limit | not measured | open |
-| March B on every bank, TAP access, final netlist | pass | RTL only: pass; final netlist not simulated | testbench runs `bist`, `tap` |
+| March B on every bank, TAP access, final netlist | pass | RTL only: pass, and planted faults are found; final netlist not simulated | testbench runs `bist`, `bist_fault`, `tap` |
 | Partition size | 16,000 cells planned (32,000 limit) | 15,525 cells at `DECODE_WIDTH` = 4 | runs/synthesis_widths.rst |
-| Partition utilization at start | 52% | 50.5% | `make check-floorplan` |
+| Partition utilization at start | 52% | 50.5% at the floorplan, 54.5% placed | `make check-floorplan`, runs/bank_channels.rst |
+| Testbench mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | `make ci` (sign-off mutants) |
 
 ## Building and testing
 
@@ -42,8 +44,9 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and testbench checks on both
-levels, the partition's flow through global placement with the flow's own
+It runs the reference model's self-check, the sign-off command's lock, design
+and testbench checks on both levels with mutants at the top, the partition's
+flow through global placement with the flow's own
 checks, equivalence of the placed netlist with the RTL, the early sign-off of
 both levels, and the floorplan and scan checks, each of which is also run on a
 bad input that it must reject. Other targets: `make synth`, `make floorplan`,
@@ -78,8 +81,11 @@ and scan stitching of both levels; placed setup slack within 5% of the period
 at both levels.
 
 Open: clock trees (with the early SRAM clock branch), routing, GDS and the
-hand-off views; hold; the whole sign-off run of each level; IR drop and
-current density; the power window choice; the scan shift simulation; the
-four-state reset simulation of the final netlist; flat timing across the
-hierarchy; RTL freeze. Each miss that sign-off reports is listed with its
-figure in `signoff/pending` or `tb/pending`.
+hand-off views; hold, including the capture paths between the clock trees in
+the `shift` mode; the whole sign-off run of each level; IR drop and current
+density; the power window choice; the scan shift simulation; the four-state
+reset simulation of the final netlist; flat timing across the hierarchy;
+coverage, which joins CI at RTL freeze; RTL freeze itself. A routed trial
+copy of the partition missed setup by about 1 ns behind its clock gates
+(runs/clock_gates.rst), which the clock tree stage must close. Every check
+that CI runs passes, so no item is pending yet.
