@@ -86,6 +86,7 @@ the `shift` mode; the whole sign-off run of each level; IR drop and current
 density; the power window choice; the scan shift simulation; the four-state
 reset simulation of the final netlist; flat timing across the hierarchy;
 coverage, which joins CI at RTL freeze; RTL freeze itself. A routed trial
-copy of the partition missed setup by about 1 ns behind its clock gates
-(runs/clock_gates.rst), which the clock tree stage must close. Every check
+copy of the partition missed setup by 1.10 ns at a clock gate's enable, and
+with the gates moved to their registers a trial tree on the placement still
+reads -0.42 ns (runs/clock_gates.rst), which the clock tree stage must close. Every check
 that CI runs passes, so no item is pending yet.
