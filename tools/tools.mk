@@ -4,6 +4,7 @@ export THREADS
 
 SYNTHESIS_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
+SIMULATION_TOOL := poppy
 
 # $(call synthesize,top,out folder,sdc,sources[,defines])
 synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl top $(1) out $(2) sdc $(3) files "$(4)" define "$(5)"
@@ -17,3 +18,7 @@ layout_status = $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
 
 # $(call equivalence,top,netlist,stages folder,work folder,sources)
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)"
+
+# $(call simulate,top module,sources and options): a four-state run that starts
+# every register at X, without the cells' specify paths and timing checks
+simulate = $(SIMULATION_TOOL) sim --top $(1) --timescale 1ns/1ps -nospecify $(2)
