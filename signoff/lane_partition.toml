@@ -52,6 +52,11 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan shift u_reset_sync passes rst_n straight to the registers, and the tester holds it inactive while the chains shift"
 
+# The kit's extra rules run on one core and took 20 of the 24 minutes of a
+# whole run; a release leaves them out at this size too.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/lane_partition/synth/netlist.v"
 def = "build/lane_partition/final/final.def"

@@ -8,6 +8,10 @@ source flow/lane_partition/scan_stitch.tcl
 
 # a buffer at every switching port, and a tree for scan_en
 buffer_ports -inputs -outputs
+
+# buffer_ports passes over the reset input, whose pin then meets logic bare
+set reset_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net rst_n -buffer_name rst_n_input -net_name rst_n_buffered]
+set_dont_touch $reset_buffer
 global_placement -timing_driven -incremental -density 0.6
 repair_design -case_ports
 source flow/lane_partition/clock_gates.tcl
@@ -19,4 +23,5 @@ write_def $results/place.def
 write_verilog $results/place.v
 
 estimate_parasitics -placement
+set stage place
 source flow/lane_partition/reports.tcl
