@@ -28,7 +28,8 @@ define hash_inputs
 endef
 FORCE:
 
-.PHONY: synth floorplan place checks equiv early early-partition early-top check-floorplan \
+PHONY_STAGES := cts route final views
+.PHONY: $(PHONY_STAGES) synth floorplan place checks equiv early early-partition early-top check-floorplan \
   image views-early widths ci ci-bench ci-partition-bench model-check ci-flow check-floorplan-faults checks-faults clean-partition FORCE
 
 synth: $(PARTITION)/synth/netlist.v
@@ -73,7 +74,7 @@ early: early-partition early-top
 early-partition: $(PARTITION)/layout/place.def
 	$(SIGNOFF) run signoff/lane_partition.toml --early $<
 early-top: $(if $(wildcard flow/meltwater.mk),$(MELTWATER_EARLY_INPUT),build/meltwater/synth/netlist.v)
-	$(SIGNOFF) run signoff/meltwater.toml --early $<
+	$(SIGNOFF) run signoff/meltwater.toml --early $< $(EARLY_TOP_VIEWS)
 
 # floorplan and scan targets
 check-floorplan: $(PARTITION)/layout/place.def
@@ -86,12 +87,50 @@ CELL_CORNER_fast := fast_1p32V_m40C
 SRAM_CORNER_slow := slow_1p08V_125C
 SRAM_CORNER_typ := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
-views-early: $(foreach corner,slow typ fast,$(PARTITION)/views/lane_partition_$(corner).lib)
-$(PARTITION)/views/view.sdc: $(PARTITION_SDC)
+views-early: $(foreach corner,slow typ fast,$(PARTITION)/views_early/lane_partition_$(corner).lib)
+$(PARTITION)/views_early/view.sdc $(PARTITION)/views/view.sdc: $(PARTITION_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-$(PARTITION)/views/lane_partition_%.lib: $(PARTITION)/layout/place.def $(PARTITION)/views/view.sdc flow/lane_partition/view.tcl
-	RESULTS=$(PARTITION)/layout VIEW_SDC=$(PARTITION)/views/view.sdc VIEW=$@ CORNER=$* \
+$(PARTITION)/views_early/lane_partition_%.lib: $(PARTITION)/layout/place.def $(PARTITION)/views_early/view.sdc flow/lane_partition/view.tcl
+	VIEW_DB=$(PARTITION)/layout/place.odb VIEW_SDC=$(PARTITION)/views_early/view.sdc VIEW=$@ CORNER=$* \
+	  CELL_CORNER=$(CELL_CORNER_$*) SRAM_CORNER=$(SRAM_CORNER_$*) $(call layout,flow/lane_partition/view.tcl,$(@D)/view_$*.log)
+
+# clock tree, routing and the final layout
+cts: $(PARTITION)/layout/cts.def
+route: $(PARTITION)/layout/route.def
+final: $(PARTITION)/final/final.def $(PARTITION)/final/final.gds
+$(PARTITION)/layout/cts.sha256: $(PARTITION)/layout/place.def $(PARTITION_SDC) $(PARTITION_FLOW) \
+  $(addprefix flow/lane_partition/,cts.tcl sram_clock.tcl reports.tcl) FORCE
+	$(hash_inputs)
+$(PARTITION)/layout/cts.def: $(PARTITION)/layout/cts.sha256
+	$(LAYOUT_ENV) $(call layout,flow/lane_partition/cts.tcl,$(@D)/cts.log)
+$(PARTITION)/layout/route.sha256: $(PARTITION)/layout/cts.def $(PARTITION_SDC) $(PARTITION_FLOW) flow/lane_partition/route.tcl FORCE
+	$(hash_inputs)
+$(PARTITION)/layout/route.def: $(PARTITION)/layout/route.sha256
+	$(LAYOUT_ENV) $(call layout,flow/lane_partition/route.tcl,$(@D)/route.log)
+$(PARTITION)/final/inputs.sha256: $(PARTITION)/layout/route.def $(PARTITION_SDC) $(PARTITION_FLOW) \
+  flow/lane_partition/final.tcl flow/lane_partition/reports.tcl FORCE
+	$(hash_inputs)
+$(PARTITION)/final/final.def: $(PARTITION)/final/inputs.sha256
+	$(LAYOUT_ENV) FINAL=$(@D) $(call layout,flow/lane_partition/final.tcl,$(@D)/final.log)
+
+# GDS of the routed partition, with the kit's cells and SRAMs drawn in
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+CELL_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+$(PARTITION)/final/final.gds: $(PARTITION)/final/final.def flow/common/stream.py
+	klayout -zz -r flow/common/stream.py -rd design=$< -rd gds=$@ -rd top=lane_partition \
+	  -rd lefs="$(CELL_LEFS)" -rd cells="$(CELL_GDS)" > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
+
+# hand-off views of the routed partition, each corner in a session of its own
+views: $(PARTITION)/views/lane_partition.lef $(foreach corner,slow typ fast,$(PARTITION)/views/lane_partition_$(corner).lib)
+$(PARTITION)/views/lane_partition.lef: $(PARTITION)/final/final.def
+	@mkdir -p $(@D)
+	cp $(PARTITION)/final/lane_partition.lef $@
+$(PARTITION)/views/lane_partition_%.lib: $(PARTITION)/final/final.def $(PARTITION)/views/view.sdc flow/lane_partition/view.tcl
+	VIEW_DB=$(PARTITION)/final/final.odb VIEW_SPEF=$(PARTITION)/final/final.spef VIEW_SDC=$(PARTITION)/views/view.sdc VIEW=$@ CORNER=$* \
 	  CELL_CORNER=$(CELL_CORNER_$*) SRAM_CORNER=$(SRAM_CORNER_$*) $(call layout,flow/lane_partition/view.tcl,$(@D)/view_$*.log)
 
 # picture of the placed partition
@@ -112,12 +151,14 @@ $(PARTITION)/widths/%/cells.rpt: $(PARTITION)/widths/%/inputs.sha256
 	$(call synthesize,lane_partition,$(@D),$(PARTITION_SDC),$(addprefix $(@D)/,$(PARTITION_RTL))) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
 # the partition's flow through global placement, as continuous integration runs it
+CI_TOP_VIEWS := TOP_PARTITION_LEF=build/meltwater/abstract/lane_partition.lef \
+  TOP_PARTITION_LIB=$(PARTITION)/views_early/lane_partition_slow.lib EARLY_TOP_VIEWS="-D views=build/lane_partition/views_early -D abstract=build/meltwater/abstract/lane_partition.lef"
 ci-flow: place
 	$(MAKE) checks
 	$(MAKE) equiv
 	$(MAKE) early-partition
 	$(MAKE) views-early
-	$(MAKE) early-top
+	$(MAKE) early-top $(CI_TOP_VIEWS)
 	$(MAKE) check-floorplan
 
 # the lock, the design and the testbench at both levels, mutants at the top

@@ -72,10 +72,11 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[17]}]
 # Each reset is asserted asynchronously. core_rst_n and fabric_rst_n are
 # released through a reset synchronizer in their domain (the partitions have
 # their own), and trst_n resets the TAP without one, so each is bounded from
-# its pin and its hold is not checked.
-set_input_delay {*}$core 0.0 [get_ports core_rst_n]
-set_input_delay {*}$fabric 0.0 [get_ports fabric_rst_n]
-set_input_delay {*}$test 0.0 [get_ports trst_n]
+# its pin, not from the registers' mean clock arrival, and its hold is not
+# checked.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0.0 [get_ports fabric_rst_n]
+set_input_delay -clock tck 0.0 [get_ports trst_n]
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports fabric_rst_n]
 set_max_delay 16.0 -ignore_clock_latency -from [get_ports trst_n]

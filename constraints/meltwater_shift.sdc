@@ -55,6 +55,6 @@ set_output_delay {*}$test -min 0.0 $functional_outputs
 # straight to every register, and the tester holds them and trst_n inactive
 # while the chains shift, so each is bounded from its pin and its hold is not
 # checked.
-set_input_delay {*}$test 0.0 [get_ports {core_rst_n fabric_rst_n trst_n}]
+set_input_delay -clock tck 0.0 [get_ports {core_rst_n fabric_rst_n trst_n}]
 set_max_delay 16.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n trst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n trst_n}]

@@ -2,7 +2,10 @@ TOP := build/meltwater
 TOP_RTL := rtl/meltwater_pkg.sv $(filter-out rtl/meltwater_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC := constraints/meltwater_func.sdc
 TOP_PARTITION_FLOORPLAN := build/lane_partition/layout/floorplan
-TOP_PARTITION_LEF ?= $(TOP)/abstract/lane_partition.lef
+# The top is built on the routed partition's views. Continuous integration,
+# which places but does not route the partition, gives the floorplan's
+# abstract and the placed partition's early views instead.
+TOP_PARTITION_LEF ?= build/lane_partition/views/lane_partition.lef
 TOP_PARTITION_LIB ?= build/lane_partition/views/lane_partition_slow.lib
 TOP_COMMON := flow/meltwater/settings.tcl flow/meltwater/load.tcl flow/common/tracks.tcl
 TOP_LAYOUT_ENV = RESULTS=$(TOP)/layout NETLIST=$(TOP)/synth/netlist.v SDC=$(TOP_SDC) \
@@ -11,15 +14,19 @@ TOP_LAYOUT_ENV = RESULTS=$(TOP)/layout NETLIST=$(TOP)/synth/netlist.v SDC=$(TOP_
 TOP_RUN ?=
 MELTWATER_EARLY_INPUT := $(TOP)/layout/place.def
 
-.PHONY: top-abstract top-synth top-floorplan top-scan top-grid top-place top-image
+.PHONY: top-abstract top-synth top-floorplan top-scan top-grid top-place top-image top-cts top-route top-final top-gds
 
-top-abstract: $(TOP_PARTITION_LEF)
+top-abstract: $(TOP)/abstract/lane_partition.lef
 top-synth: $(TOP)/synth/netlist.v
 top-floorplan: $(TOP)/layout/floorplan.def
 top-scan: $(TOP)/layout/scan.def
 top-grid: $(TOP)/layout/grid.def
 top-place: $(TOP)/layout/place.def
 top-image: $(TOP)/layout/place.png
+top-cts: $(TOP)/layout/cts.def
+top-route: $(TOP)/layout/route.def
+top-final: $(TOP)/final/final.def
+top-gds: $(TOP)/final/final.gds
 
 # early abstract of the partition, from its floorplan
 $(TOP)/abstract/inputs.sha256: $(TOP_PARTITION_FLOORPLAN).def flow/meltwater/abstract.tcl FORCE
@@ -29,10 +36,10 @@ $(TOP)/abstract/lane_partition.lef: $(TOP)/abstract/inputs.sha256
 	  $(call layout,flow/meltwater/abstract.tcl,$(@D)/abstract.log)
 
 # synthesis, with the partitions as black boxes timed by their view where one exists
-$(TOP)/synth/inputs.sha256: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(wildcard $(TOP_PARTITION_LIB)) FORCE
+$(TOP)/synth/inputs.sha256: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(TOP_PARTITION_LIB) FORCE
 	$(hash_inputs)
 $(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sha256
-	$(call synthesize_top,meltwater,$(@D),$(TOP_SDC),$(TOP_RTL),lane_partition,$(wildcard $(TOP_PARTITION_LIB))) \
+	$(call synthesize_top,meltwater,$(@D),$(TOP_SDC),$(TOP_RTL),lane_partition,$(TOP_PARTITION_LIB)) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
 # outline, partitions and pins
@@ -55,11 +62,31 @@ $(TOP)/layout/grid.def: $(TOP)/layout/grid.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/grid.tcl,$(@D)/grid.log)
 
 # placement and scan chains
-$(TOP)/layout/place.sha256: $(TOP)/layout/grid.def $(TOP_COMMON) $(wildcard $(TOP_PARTITION_LIB)) \
+$(TOP)/layout/place.sha256: $(TOP)/layout/grid.def $(TOP_COMMON) $(TOP_PARTITION_LIB) \
   flow/meltwater/place.tcl flow/meltwater/stitch.tcl FORCE
 	$(hash_inputs)
 $(TOP)/layout/place.def: $(TOP)/layout/place.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/place.tcl,$(@D)/place.log)
+
+# clock trees, routing and the final layout
+$(TOP)/layout/cts.sha256: $(TOP)/layout/place.def $(TOP_COMMON) $(TOP_PARTITION_LIB) flow/meltwater/cts.tcl FORCE
+	$(hash_inputs)
+$(TOP)/layout/cts.def: $(TOP)/layout/cts.sha256
+	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/cts.tcl,$(@D)/cts.log)
+$(TOP)/layout/route.sha256: $(TOP)/layout/cts.def $(TOP_COMMON) flow/meltwater/route.tcl FORCE
+	$(hash_inputs)
+$(TOP)/layout/route.def: $(TOP)/layout/route.sha256
+	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/route.tcl,$(@D)/route.log)
+$(TOP)/final/inputs.sha256: $(TOP)/layout/route.def $(TOP_COMMON) flow/meltwater/final.tcl FORCE
+	$(hash_inputs)
+$(TOP)/final/final.def: $(TOP)/final/inputs.sha256
+	$(TOP_LAYOUT_ENV) FINAL=$(@D) $(TOP_RUN) $(call layout,flow/meltwater/final.tcl,$(@D)/final.log)
+
+# GDS of the top, with the routed partition's own GDS in each instance
+$(TOP)/final/final.gds: $(TOP)/final/final.def build/lane_partition/final/final.gds flow/common/stream.py
+	klayout -zz -r flow/common/stream.py -rd design=$< -rd gds=$@ -rd top=meltwater \
+	  -rd lefs="$(CELL_LEFS) $(TOP_PARTITION_LEF)" -rd cells="$(CELL_GDS) build/lane_partition/final/final.gds" \
+	  > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
 
 # picture of the placed top
 $(TOP)/layout/place.png: $(TOP)/layout/place.def flow/meltwater/image.tcl

@@ -112,20 +112,20 @@ for {set index 0} {$index < $tm2_count} {incr index} {
   dict lappend strap_centres VSS [expr {$core_bottom + $tm2_offset + ($index + 0.5) * $tm2_pitch}]
 }
 
-# north taps: a stub from each rail's northmost strap to the edge; the lower rail's stub crosses
-# the northmost strap, which is cut open there, vias included
-proc open_strap {net_name x0 x1 y} {
+# north taps: a stub from each rail's northmost strap to the edge. Every piece of the other rail
+# that a stub crosses is cut open there, vias included: the northmost strap, and the narrow
+# straps that pdngen adds above it to join the ends of the TopMetal1 straps.
+proc open_straps {net_name x0 x1 y0 y1} {
   set layer [[ord::get_db_tech] findLayer TopMetal2]
   foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
+      if {[$box yMax] <= [microns $y0] || [$box yMin] >= [microns $y1]} continue
       if {[$box isVia]} {
         set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-        if {[$via getTopLayer] eq $layer && [$box xMax] > [microns $x0] && [$box xMin] < [microns $x1]
-            && [$box yMin] < [microns $y] && [$box yMax] > [microns $y]} {
+        if {[$via getTopLayer] eq $layer && [$box xMax] > [microns $x0] && [$box xMin] < [microns $x1]} {
           odb::dbSBox_destroy $box
         }
-      } elseif {[$box getTechLayer] eq $layer && [$box yMin] < [microns $y] && [$box yMax] > [microns $y]
-          && [$box xMin] < [microns $x0] && [$box xMax] > [microns $x1]} {
+      } elseif {[$box getTechLayer] eq $layer && [$box xMin] < [microns $x0] && [$box xMax] > [microns $x1]} {
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
         odb::dbSBox_destroy $box
         odb::dbSBox_create $wire $layer $left $bottom [microns $x0] $top STRIPE
@@ -136,7 +136,6 @@ proc open_strap {net_name x0 x1 y} {
 }
 
 set tm2 [$tech findLayer TopMetal2]
-set northmost [expr {[lindex [dict get $strap_centres VDD] end] > [lindex [dict get $strap_centres VSS] end] ? "VDD" : "VSS"}]
 set taps {}
 foreach fraction $north_tap_fractions {
   set centre [expr {$fraction * $die_width}]
@@ -144,11 +143,9 @@ foreach fraction $north_tap_fractions {
     set x [expr {round(($centre + $side * $north_tap_spacing / 2.0) / 4.0) * 4.0}]
     set x0 [expr {$x - $tap_width / 2.0}]
     set x1 [expr {$x + $tap_width / 2.0}]
-    if {$net_name ne $northmost} {
-      open_strap $northmost [expr {$x0 - $tap_clearance}] [expr {$x1 + $tap_clearance}] \
-        [lindex [dict get $strap_centres $northmost] end]
-    }
     set y0 [expr {[lindex [dict get $strap_centres $net_name] end] - $tm2_width / 2.0}]
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    open_straps $other [expr {$x0 - $tap_clearance}] [expr {$x1 + $tap_clearance}] $y0 $die_height
     odb::dbSBox_create [odb::dbSWire_create [$block findNet $net_name] ROUTED] $tm2 \
       [microns $x0] [microns $y0] [microns $x1] [microns $die_height] STRIPE
     lappend taps $net_name north [list $x0 [expr {$die_height - $tap_length}] $x1 $die_height]

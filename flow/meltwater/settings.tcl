@@ -52,3 +52,6 @@ set place_density 0.50
 set max_displacement 200
 set setup_margin 0.1
 
+
+# clock tree and routing
+set hold_margin 0.1

@@ -1,0 +1,44 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/load.tcl
+load_stage place
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set block [ord::get_db_block]
+
+# Placement regions have done their work, and would keep the tree's buffers
+# out of the areas of the control and the elastic buffers.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# The core tree runs from the clock mux at the west end along the strip to
+# the four partitions' clock pins. The partitions' views carry their own
+# latency (max_clock_tree_path), which the tree balances against the top's
+# registers. Each tree starts at its own net: built from the ports, tck's
+# tree took in everything behind both clock muxes and the core tree was
+# delayed to 4 ns to meet it.
+proc mux_output {name} { [[ord::get_db_block] findInst $name] findITerm X }
+set tree_nets [list [[mux_output u_core_clock_mux.u_cell] getNet] [[mux_output u_fabric_clock_mux.u_cell] getNet] \
+  [[$block findBTerm tck] getNet]]
+clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 50 -max_slew 0.2
+estimate_parasitics -placement
+report_clock_skew
+
+# port budgets now count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $max_displacement
+check_placement
+
+save_stage cts
+estimate_parasitics -placement
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
