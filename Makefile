@@ -211,3 +211,53 @@ checks-faults: $(PARTITION)/layout/place.def
 	  fi; \
 	  grep "^FAIL $$expected" $(PARTITION)/layout/fault_checks.log || { echo "$$fault: '$$expected' did not fail"; exit 1; }; \
 	done
+
+# scan shift and four-state reset of a level's netlist; the top runs flat
+# with PARTITION_NETLIST in its four partitions
+LEVEL ?= lane_partition
+NETLIST_lane_partition := $(PARTITION)/layout/place.v
+NETLIST_meltwater := build/meltwater/layout/place.v
+NETLIST ?= $(NETLIST_$(LEVEL))
+PARTITION_NETLIST ?= $(PARTITION)/layout/place.v
+SIM_DIR ?= build/sims/$(LEVEL)
+SIM_CELLS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+SIM_MODELS := $(SIM_CELLS) tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
+SIM_NETLISTS = $(NETLIST) $(if $(filter meltwater,$(LEVEL)),$(PARTITION_NETLIST))
+SIM_DEFINES = $(if $(filter meltwater,$(LEVEL)),+define+LEVEL_MELTWATER)
+# flops each chain is expected to hold, within 10%, as measured on the placed netlists
+SCAN_EXPECT_lane_partition := 0-3=539
+SCAN_EXPECT_meltwater := 0-15=539 16=706 17=108
+
+.PHONY: scan-shift reset-x scan-shift-faults reset-x-faults
+
+scan-shift: $(SIM_NETLISTS)
+	@mkdir -p $(SIM_DIR)
+	$(PYTHON) scripts/scan_chains.py --top $(LEVEL) $(addprefix --netlist ,$(SIM_NETLISTS)) \
+	  $(addprefix --lib ,$(SIM_MODELS)) $(addprefix --expect ,$(SCAN_EXPECT_$(LEVEL))) \
+	  --svh $(SIM_DIR)/chains.svh --list $(SIM_DIR)/chains.txt | tee $(SIM_DIR)/scan_chains.log
+	$(call simulate,scan_shift_tb,$(SIM_DEFINES) +incdir+$(SIM_DIR) tb/scan_shift_tb.sv $(SIM_NETLISTS) $(SIM_MODELS)) \
+	  2>&1 | tee $(SIM_DIR)/scan_shift.log
+
+reset-x: $(SIM_NETLISTS)
+	@mkdir -p $(SIM_DIR)
+	$(call simulate,reset_x_tb,$(SIM_DEFINES) tb/reset_x_tb.sv $(SIM_NETLISTS) $(SIM_MODELS)) \
+	  2>&1 | tee $(SIM_DIR)/reset_x.log
+
+# each bad input (a sed script on NETLIST, for the level its '# level:' line
+# names) must make the check fail with the message of its '# fails:' line
+scan-shift-faults reset-x-faults: $(SIM_NETLISTS)
+	@check=$(patsubst %-faults,%,$@); cases=tests/cases/$$(echo $$check | tr - _); found=0; \
+	for fault in $$cases/*.sed; do \
+	  grep -q "^# level: $(LEVEL)$$" $$fault || continue; found=$$((found + 1)); \
+	  name=$$(basename $$fault .sed); out=$(SIM_DIR)/faults/$$name; mkdir -p $$out; \
+	  expected=$$(sed -n 's/^# fails: //p' $$fault); \
+	  sed -f $$fault $(NETLIST) > $$out/netlist.v; \
+	  if cmp -s $$out/netlist.v $(NETLIST); then echo "$$fault: changes nothing in $(NETLIST)"; exit 1; fi; \
+	  if $(MAKE) --no-print-directory $$check LEVEL=$(LEVEL) NETLIST=$$out/netlist.v \
+	      PARTITION_NETLIST=$(PARTITION_NETLIST) SIM_DIR=$$out > $$out/run.log 2>&1; then \
+	    echo "$$fault: passed, '$$expected' expected to fail"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$expected" $$out/run.log > $$out/failed.log || { echo "$$fault: '$$expected' did not fail"; tail -20 $$out/run.log; exit 1; }; \
+	  sed "s|^|$$name: |" $$out/failed.log; \
+	done; \
+	test $$found -gt 0 || { echo "no bad input for $(LEVEL) under $$cases"; exit 1; }
