@@ -52,6 +52,12 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan shift u_reset_sync passes rst_n straight to the registers, and the tester holds it inactive while the chains shift"
 
+# the steady window of full-rate accumulation, which the workload run marks
+[power]
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
 # The kit's extra rules run on one core and took 20 of the 24 minutes of a
 # whole run; a release leaves them out at this size too.
 [decks]

@@ -37,6 +37,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
+
+# scan_en is held at 0 in this mode, so setup repair had left weak cells on
+# its tree, over their load limit once it switches in scan shift
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 

@@ -17,3 +17,18 @@ write_spef $final/final.spef
 read_spef $final/final.spef
 set stage final
 source flow/lane_partition/reports.tcl
+
+# mean clock latency of the registers from the clock pin, at the slow corner,
+# for the top's tree to meet
+set sum 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property [get_property $pin instance] ref_name] ne "sg13g2_sdfrbpq_1"} continue
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set latency [expr {$sum / $count - [get_property [get_ports core_clk] arrival_max_rise]}]
+set file [open $final/clock_latency.txt w]
+puts $file [format "%.4f" $latency]
+close $file
+puts [format "register clock latency: %.3f ns over %d registers" $latency $count]
