@@ -56,12 +56,15 @@ set_output_delay {*}$test -min 0.0 [get_ports tdo]
 
 # scan ports
 # Chains 0 to 16 hold core registers and chain 17 the fabric registers, which
-# keep their functional clocks in this mode.
+# keep their functional clocks in this mode. The tester uses the scan ports
+# only in scan shift, so in this mode they get 1 ns outside the block: a chain
+# can end at a partition's far corner, and its tail then crosses the strip to
+# the west edge.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]}]
 set core_tails [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]}]
-set_input_delay {*}$core -max 4.0 $core_chains
+set_input_delay {*}$core -max 1.0 $core_chains
 set_input_delay {*}$core -min 0.0 $core_chains
-set_output_delay {*}$core -max 4.0 $core_tails
+set_output_delay {*}$core -max 1.0 $core_tails
 set_output_delay {*}$core -min 0.0 $core_tails
 set_input_delay {*}$fabric -max 7.5 [get_ports {scan_in[17]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[17]}]
@@ -73,11 +76,13 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[17]}]
 # released through a reset synchronizer in their domain (the partitions have
 # their own), and trst_n resets the TAP without one, so each is bounded from
 # its pin, not from the registers' mean clock arrival, and its hold is not
-# checked.
+# checked. core_rst_n runs the length of the strip to the partitions' own
+# synchronizers, and its release only needs to reach a first stage within a
+# period, so its bound is the core period less a margin for recovery.
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk 0.0 [get_ports fabric_rst_n]
 set_input_delay -clock tck 0.0 [get_ports trst_n]
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports fabric_rst_n]
 set_max_delay 16.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n trst_n}]

@@ -7,9 +7,11 @@ TOP_PARTITION_FLOORPLAN := build/lane_partition/layout/floorplan
 # abstract and the placed partition's early views instead.
 TOP_PARTITION_LEF ?= build/lane_partition/views/lane_partition.lef
 TOP_PARTITION_LIB ?= build/lane_partition/views/lane_partition_slow.lib
+TOP_PARTITION_FAST_LIB ?= $(subst _slow.lib,_fast.lib,$(TOP_PARTITION_LIB))
 TOP_COMMON := flow/meltwater/settings.tcl flow/meltwater/load.tcl flow/common/tracks.tcl
 TOP_LAYOUT_ENV = RESULTS=$(TOP)/layout NETLIST=$(TOP)/synth/netlist.v SDC=$(TOP_SDC) \
-  PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_SLOW_LIB=$(TOP_PARTITION_LIB)
+  PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_SLOW_LIB=$(TOP_PARTITION_LIB) \
+  PARTITION_FAST_LIB=$(TOP_PARTITION_FAST_LIB)
 # optional prefix for the router's command, such as a CPU pinning
 TOP_RUN ?=
 MELTWATER_EARLY_INPUT := $(TOP)/layout/place.def
@@ -62,22 +64,31 @@ $(TOP)/layout/grid.def: $(TOP)/layout/grid.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/grid.tcl,$(@D)/grid.log)
 
 # placement and scan chains
-$(TOP)/layout/place.sha256: $(TOP)/layout/grid.def $(TOP_COMMON) $(TOP_PARTITION_LIB) \
+$(TOP)/layout/place.sha256: $(TOP)/layout/grid.def $(TOP_COMMON) $(TOP_PARTITION_LIB) $(TOP_PARTITION_FAST_LIB) \
   flow/meltwater/place.tcl flow/meltwater/stitch.tcl FORCE
 	$(hash_inputs)
 $(TOP)/layout/place.def: $(TOP)/layout/place.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/place.tcl,$(@D)/place.log)
 
 # clock trees, routing and the final layout
-$(TOP)/layout/cts.sha256: $(TOP)/layout/place.def $(TOP_COMMON) $(TOP_PARTITION_LIB) flow/meltwater/cts.tcl FORCE
+TOP_PARTITION_LATENCY ?= build/lane_partition/final/clock_latency.txt
+$(TOP)/layout/cts.sha256: $(TOP)/layout/place.def $(TOP_COMMON) $(TOP_PARTITION_LIB) $(TOP_PARTITION_LATENCY) \
+  flow/meltwater/cts.tcl flow/meltwater/clock_balance.tcl FORCE
 	$(hash_inputs)
 $(TOP)/layout/cts.def: $(TOP)/layout/cts.sha256
-	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/cts.tcl,$(@D)/cts.log)
-$(TOP)/layout/route.sha256: $(TOP)/layout/cts.def $(TOP_COMMON) flow/meltwater/route.tcl FORCE
+	$(TOP_LAYOUT_ENV) PARTITION_CLOCK_LATENCY=$(TOP_PARTITION_LATENCY) $(TOP_RUN) \
+	  $(call layout,flow/meltwater/cts.tcl,$(@D)/cts.log)
+.PRECIOUS: $(TOP)/layout/%_shift.sha256 $(TOP)/layout/%_shift.def
+$(TOP)/layout/%_shift.sha256: $(TOP)/layout/%.def $(TOP_COMMON) constraints/meltwater_shift.sdc flow/meltwater/shift_hold.tcl FORCE
+	$(hash_inputs)
+$(TOP)/layout/%_shift.def: $(TOP)/layout/%_shift.sha256
+	$(TOP_LAYOUT_ENV) SDC=constraints/meltwater_shift.sdc STAGE=$* $(TOP_RUN) \
+	  $(call layout,flow/meltwater/shift_hold.tcl,$(@D)/$*_shift.log)
+$(TOP)/layout/route.sha256: $(TOP)/layout/cts_shift.def $(TOP_COMMON) flow/meltwater/route.tcl FORCE
 	$(hash_inputs)
 $(TOP)/layout/route.def: $(TOP)/layout/route.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/route.tcl,$(@D)/route.log)
-$(TOP)/final/inputs.sha256: $(TOP)/layout/route.def $(TOP_COMMON) flow/meltwater/final.tcl FORCE
+$(TOP)/final/inputs.sha256: $(TOP)/layout/route_shift.def $(TOP_COMMON) flow/meltwater/final.tcl FORCE
 	$(hash_inputs)
 $(TOP)/final/final.def: $(TOP)/final/inputs.sha256
 	$(TOP_LAYOUT_ENV) FINAL=$(@D) $(TOP_RUN) $(call layout,flow/meltwater/final.tcl,$(@D)/final.log)
@@ -88,7 +99,8 @@ $(TOP)/final/final.gds: $(TOP)/final/final.def build/lane_partition/final/final.
 	  -rd lefs="$(CELL_LEFS) $(TOP_PARTITION_LEF)" -rd cells="$(CELL_GDS) build/lane_partition/final/final.gds" \
 	  > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
 
-# picture of the placed top
-$(TOP)/layout/place.png: $(TOP)/layout/place.def flow/meltwater/image.tcl
+# pictures of the placed and the routed top
+top-image: $(TOP)/final/final.png
+$(TOP)/layout/place.png $(TOP)/final/final.png: $(TOP)/%.png: $(TOP)/%.def flow/meltwater/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ PARTITION_LEF=$(TOP_PARTITION_LEF) \
 	  openroad -no_init -exit flow/meltwater/image.tcl > $(@D)/image.log 2>&1

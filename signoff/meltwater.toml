@@ -21,8 +21,8 @@ lib = { slow = "$views/lane_partition_slow.lib", typical = "$views/lane_partitio
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "tms"
@@ -57,10 +57,87 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "registers become scan flops after the floorplan and are stitched into chains after placement; scan_out is tied low in the RTL"
 
+# Supply enters only at the six TopMetal2 taps of each rail (integration
+# notes), two on the north edge and two on each side edge.
+[power]
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+sources.VDD = [["TopMetal2", 928.0, 1513.3], ["TopMetal2", 2828.0, 1513.3], ["TopMetal2", 6.0, 208.78], ["TopMetal2", 6.0, 568.78], ["TopMetal2", 3792.24, 208.78], ["TopMetal2", 3792.24, 568.78]]
+sources.VSS = [["TopMetal2", 968.0, 1513.3], ["TopMetal2", 2868.0, 1513.3], ["TopMetal2", 6.0, 188.78], ["TopMetal2", 6.0, 588.78], ["TopMetal2", 3792.24, 188.78], ["TopMetal2", 3792.24, 588.78]]
+
 # The kit's extra rules run on one core and took 20 of the 24 minutes of a
 # whole run; a release leaves them out at this size too.
 [decks]
 extra_rules = false
+
+# Scan shift: the reset synchronizers pass their ports through, and the tester
+# holds every reset inactive while the chains shift.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n", "trst_n"]
+modes = ["shift"]
+reason = "with scan_mode high u_core_reset_sync and u_fabric_reset_sync pass their ports straight to the registers, and the tester holds core_rst_n, fabric_rst_n and trst_n inactive while the chains shift"
+
+# request, acknowledge and status bits between core, fabric and TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.cause_acknowledge", "u_ahb_slave.request", "u_frame_sequencer.bist_done", "u_frame_sequencer.busy", "u_frame_sequencer.cause_request", "u_frame_sequencer.tap_acknowledge", "u_jtag_tap.bist_request", "u_partition*.status_bist_fail", "u_register_file.acknowledge", "u_register_file.acknowledge_error", "u_register_file.request_seen"]
+reason = "each is a level held until the other side answers, taken through a two-flop bit_sync"
+
+# data held across a handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_data", "u_ahb_slave.request_index", "u_ahb_slave.request_write"]
+to = ["u_register_file.*"]
+reason = "the AHB slave holds the request's index, direction and data from raising u_ahb_slave.request until the acknowledge returns; the register file reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.read_data"]
+to = ["u_ahb_slave.*"]
+reason = "the register file holds its read data from raising the acknowledge until the next request; the AHB slave takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_sequencer.cause"]
+to = ["u_ahb_slave.*"]
+reason = "the sequencer holds the interrupt causes from raising cause_request until cause_acknowledge returns; the AHB slave takes them only after the synchronized request"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.*"]
+reason = "asserted asynchronously and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.*"]
+reason = "asserted asynchronously and released through u_fabric_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage"]
+reason = "the synchronized core reset, which the AHB slave samples through its own bit_sync to refuse core accesses while the core is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_partition*.rst_n"]
+reason = "each partition releases rst_n through its own reset synchronizer, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the TAP asynchronously and is released without a synchronizer, as IEEE 1149.1 expects, so that the first tck edge after it already moves the TAP"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]"]
+reason = "no register has a field in bits 15:6 of a write, and HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike"
 
 [files]
 synth = "build/meltwater/synth/netlist.v"

@@ -17,10 +17,28 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 # tree took in everything behind both clock muxes and the core tree was
 # delayed to 4 ns to meet it.
 proc mux_output {name} { [[ord::get_db_block] findInst $name] findITerm X }
+
+# The clock muxes take tck straight from its port, ahead of the TAP's tree and
+# of the delay that balances it, so that in scan shift the core and fabric
+# trees see tck as they see their own clocks.
+set tck_net [[$block findBTerm tck] getNet]
+set mux_tck_pins {}
+foreach mux {u_core_clock_mux.u_cell u_fabric_clock_mux.u_cell} {
+  foreach iterm [[$block findInst $mux] getITerms] {
+    if {[$iterm getNet] eq $tck_net} {
+      lappend mux_tck_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
 set tree_nets [list [[mux_output u_core_clock_mux.u_cell] getNet] [[mux_output u_fabric_clock_mux.u_cell] getNet] \
   [[$block findBTerm tck] getNet]]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 -sink_clustering_max_diameter 50 -max_slew 0.2
+estimate_parasitics -placement
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+source $flow_dir/clock_balance.tcl
+foreach iterm $mux_tck_pins { $iterm connect $tck_net }
 estimate_parasitics -placement
 report_clock_skew
 
@@ -32,6 +50,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $max_displacement
 check_placement
 

@@ -3,13 +3,18 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
 
+# slow for setup, fast for hold, each with the partition's view of that corner
 proc read_timing_libraries {} {
   global kit
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  if {[info exists ::env(PARTITION_SLOW_LIB)] && [file exists $::env(PARTITION_SLOW_LIB)]} {
-    read_liberty $::env(PARTITION_SLOW_LIB)
-  } else {
-    puts "note: no Liberty view of the partition, so paths into and out of it are not timed"
+  define_corners slow fast
+  read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach corner {slow fast} variable {PARTITION_SLOW_LIB PARTITION_FAST_LIB} {
+    if {[info exists ::env($variable)] && [file exists $::env($variable)]} {
+      read_liberty -corner $corner $::env($variable)
+    } else {
+      puts "note: no $corner Liberty view of the partition, so paths into and out of it are not timed there"
+    }
   }
   set_dont_use $::dont_use_cells
 }

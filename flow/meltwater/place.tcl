@@ -163,6 +163,13 @@ global_placement -timing_driven -density $place_density
 
 source $flow_dir/stitch.tcl
 
+# a buffer at every switching port; buffer_ports passes over the resets
+buffer_ports -inputs -outputs
+foreach reset {core_rst_n fabric_rst_n trst_n} {
+  set_dont_touch [insert_buffer -buffer_cell sg13g2_buf_4 -net $reset -buffer_name ${reset}_input \
+    -net_name ${reset}_buffered]
+}
+
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement -max_displacement $max_displacement

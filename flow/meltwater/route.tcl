@@ -2,7 +2,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/load.tcl
 set ::clock_tree_built 1
-load_stage cts
+load_stage cts_shift
 set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 set block [ord::get_db_block]
@@ -43,6 +43,9 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
@@ -54,6 +57,13 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 
 detailed_route -output_drc $results/reports/route_drc.rpt -droute_end_iter 64
+
+# Repair on the extracted wires, with scan_en free for its load limits in scan
+# shift. Repairs on global routes had left removal checks at the AHB read data
+# 0.13 ns short.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -setup_margin 0.0 -hold_margin 0.05 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set_case_analysis 0 [get_ports scan_en]
 check_antennas
 
 save_stage route
