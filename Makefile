@@ -133,9 +133,9 @@ $(PARTITION)/views/lane_partition_%.lib: $(PARTITION)/final/final.def $(PARTITIO
 	VIEW_DB=$(PARTITION)/final/final.odb VIEW_SPEF=$(PARTITION)/final/final.spef VIEW_SDC=$(PARTITION)/views/view.sdc VIEW=$@ CORNER=$* \
 	  CELL_CORNER=$(CELL_CORNER_$*) SRAM_CORNER=$(SRAM_CORNER_$*) $(call layout,flow/lane_partition/view.tcl,$(@D)/view_$*.log)
 
-# picture of the placed partition
-image: $(PARTITION)/layout/place.png
-$(PARTITION)/layout/place.png: $(PARTITION)/layout/place.def flow/common/image.tcl
+# pictures of the placed and the routed partition
+image: $(PARTITION)/layout/place.png $(PARTITION)/final/final.png
+$(PARTITION)/layout/place.png $(PARTITION)/final/final.png: $(PARTITION)/%.png: $(PARTITION)/%.def flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_init -exit flow/common/image.tcl > $(@D)/image.log 2>&1
 
 # first synthesis at each allowed decode width, in scratch copies of the RTL
@@ -261,3 +261,104 @@ scan-shift-faults reset-x-faults: $(SIM_NETLISTS)
 	  sed "s|^|$$name: |" $$out/failed.log; \
 	done; \
 	test $$found -gt 0 || { echo "no bad input for $(LEVEL) under $$cases"; exit 1; }
+
+# each bank's clock lead over its registers, at every corner: 0.3 to 0.8 ns at
+# the slow corner (specification, Clock tree), ahead at the others
+SRAM_LEAD_slow := 0.3 0.8
+SRAM_LEAD_typ := positive
+SRAM_LEAD_fast := positive
+SRAM_LEAD_NETLIST ?= $(PARTITION)/final/final.v
+SRAM_LEAD_DIR ?= build/sram_clock_lead
+.PHONY: sram-clock-lead sram-clock-lead-faults
+sram-clock-lead: $(foreach corner,slow typ fast,$(SRAM_LEAD_DIR)/$(corner).log)
+	@grep -h "^corner" $^
+$(SRAM_LEAD_DIR)/%.log: $(SRAM_LEAD_NETLIST) $(PARTITION)/final/final.spef scripts/sram_clock_lead.tcl
+	@mkdir -p $(@D)
+	NETLIST=$(SRAM_LEAD_NETLIST) SPEF=$(PARTITION)/final/final.spef SDC=$(PARTITION_SDC) CORNER=$* \
+	  CELL_LIB=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$*).lib \
+	  SRAM_LIB=$(KIT)/sg13g2_sram/lib/$(SRAM)_$(SRAM_CORNER_$*).lib LEAD="$(SRAM_LEAD_$*)" \
+	  sta -exit scripts/sram_clock_lead.tcl > $@.new 2>&1 || { grep -E "^(PASS|FAIL)" $@.new; exit 1; }
+	@mv $@.new $@
+sram-clock-lead-faults: $(PARTITION)/final/final.v
+	@for fault in tests/cases/sram_clock_lead/*.sed; do \
+	  expected=$$(sed -n 's/^# fails: //p' $$fault); \
+	  mkdir -p build/sram_clock_lead_fault; sed -f $$fault $< > build/sram_clock_lead_fault/final.v; \
+	  if cmp -s build/sram_clock_lead_fault/final.v $<; then echo "$$fault: changes nothing"; exit 1; fi; \
+	  rm -f build/sram_clock_lead_fault/slow.log*; \
+	  if $(MAKE) --no-print-directory SRAM_LEAD_NETLIST=build/sram_clock_lead_fault/final.v \
+	      SRAM_LEAD_DIR=build/sram_clock_lead_fault build/sram_clock_lead_fault/slow.log > /dev/null 2>&1; then \
+	    echo "$$fault: passed"; exit 1; fi; \
+	  grep "^FAIL $$expected" build/sram_clock_lead_fault/slow.log.new || { echo "$$fault: $$expected did not fail"; exit 1; }; \
+	done
+
+# flat timing of the top with its partitions, each mode and corner a session
+FLAT := build/flat
+FLAT_TOP_NETLIST ?= build/meltwater/final/final.v
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
+.PHONY: flat-timing flat-timing-faults
+flat-timing: $(addprefix $(FLAT)/,$(addsuffix .log,$(FLAT_RUNS)))
+	@cat $^ | grep -E '^(PASS|FAIL) ' | tee $(FLAT)/summary.txt
+	@! grep -q '^FAIL' $(FLAT)/summary.txt
+$(FLAT)/%.log: $(FLAT_TOP_NETLIST) build/meltwater/final/final.spef $(PARTITION)/final/final.v $(PARTITION)/final/final.spef \
+  scripts/flat_timing.tcl constraints/meltwater_func.sdc constraints/meltwater_shift.sdc
+	@mkdir -p $(@D)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	MODE=$$mode CORNER=$$corner CELL_LIB=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(word 2,$(subst _, ,$*))).lib \
+	  SRAM_LIB=$(KIT)/sg13g2_sram/lib/$(SRAM)_$(SRAM_CORNER_$(word 2,$(subst _, ,$*))).lib \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=build/meltwater/final/final.spef \
+	  PARTITION_NETLIST=$(PARTITION)/final/final.v PARTITION_SPEF=$(PARTITION)/final/final.spef REPORTS=$(@D)/reports \
+	  sta -exit scripts/flat_timing.tcl > $@.new 2>&1 || true
+	@grep -qE '^(PASS|FAIL) $*:' $@.new || { tail -5 $@.new; echo "FAIL $*: no result"; exit 1; }
+	@mv $@.new $@
+
+# each bad netlist under tests/cases/flat_timing must fail the named run
+flat-timing-faults: build/meltwater/final/final.v
+	@for fault in tests/cases/flat_timing/*.sed; do \
+	  expected=$$(sed -n 's/^# fails: //p' $$fault); \
+	  mkdir -p build/flat_fault; sed -f $$fault $< > build/flat_fault/final.v; \
+	  if cmp -s build/flat_fault/final.v $<; then echo "$$fault: changes nothing"; exit 1; fi; \
+	  $(MAKE) --no-print-directory FLAT=build/flat_fault FLAT_TOP_NETLIST=build/flat_fault/final.v build/flat_fault/$$expected.log; \
+	  grep "^FAIL $$expected" build/flat_fault/$$expected.log || { echo "$$fault: $$expected did not fail"; exit 1; }; \
+	done
+
+# strap and via current density of each level, from the sign-off current files
+DENSITY := build/current_density
+DENSITY_CELLS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+# Sign-off's own copy of the layout is read, because the final stage can be
+# run again after sign-off and its DEF then no longer matches the current files.
+DENSITY_IR_lane_partition ?= build/signoff/lane_partition/ir
+DENSITY_DEF_lane_partition ?= build/signoff/lane_partition/layout/final.def
+DENSITY_CELLS_lane_partition ?= $(DENSITY_CELLS)
+DENSITY_IR_meltwater ?= build/signoff/meltwater/ir
+DENSITY_DEF_meltwater ?= build/signoff/meltwater/layout/final.def
+DENSITY_CELLS_meltwater ?= $(DENSITY_CELLS) $(PARTITION)/views/lane_partition.lef
+DENSITY_FAULT_LEVEL ?= lane_partition
+current_density = $(PYTHON) scripts/current_density.py --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+  $(addprefix --cells ,$(DENSITY_CELLS_$1)) --def $(DENSITY_DEF_$1) --scale 1.25 --limit 0.70 \
+  $(addprefix --net ,$2) --current $3
+.PHONY: current-density current-density-faults
+current-density:
+	@mkdir -p $(DENSITY)
+	@failed=0; \
+	$(foreach level,lane_partition meltwater,\
+	  $(call current_density,$(level),VDD VSS,$(DENSITY_IR_$(level))) > $(DENSITY)/$(level).txt 2>&1 || failed=1; \
+	  grep -q '^PASS \|^FAIL ' $(DENSITY)/$(level).txt || echo "FAIL $(level) current density: no result" >> $(DENSITY)/$(level).txt;) \
+	grep -h '^FAIL \|^PASS ' $(DENSITY)/lane_partition.txt $(DENSITY)/meltwater.txt | tee $(DENSITY)/summary.txt; \
+	test $$failed -eq 0
+
+# each awk script edits a copy of the VDD current file, and the check must fail
+# with the message of its '# fails:' line
+current-density-faults:
+	@found=0; \
+	for fault in tests/cases/current_density/*.awk; do \
+	  found=$$((found + 1)); name=$$(basename $$fault .awk); out=$(DENSITY)/faults/$$name; mkdir -p $$out; \
+	  expected=$$(sed -n 's/^# fails: //p' $$fault); \
+	  awk -f $$fault $(DENSITY_IR_$(DENSITY_FAULT_LEVEL))/VDD.current.csv > $$out/VDD.current.csv; \
+	  if cmp -s $$out/VDD.current.csv $(DENSITY_IR_$(DENSITY_FAULT_LEVEL))/VDD.current.csv; then echo "$$fault: changes nothing"; exit 1; fi; \
+	  if $(call current_density,$(DENSITY_FAULT_LEVEL),VDD,$$out/VDD.current.csv) > $$out/run.log 2>&1; then \
+	    echo "$$fault: passed, '$$expected' expected to fail"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$expected" $$out/run.log > $$out/failed.log || { echo "$$fault: '$$expected' did not fail"; tail -20 $$out/run.log; exit 1; }; \
+	  sed "s|^|$$name: |" $$out/failed.log; \
+	done; \
+	test $$found -gt 0 || { echo "no bad input under tests/cases/current_density"; exit 1; }

@@ -1,0 +1,4 @@
+# fails: VDD unresolved:
+# a TopMetal1 segment in the die's corner, where neither level has TopMetal1
+{ print }
+END { print "TopMetal1,1.0000,1.0000,TopMetal1,2.0000,1.0000,1.000e-06" }
