@@ -165,8 +165,8 @@ ci-flow: place
 ci-bench:
 	$(SIGNOFF) run signoff/meltwater.toml --only $(CI_CHECKS) --out build/signoff/meltwater.ci
 ci-partition-bench:
-	$(SIGNOFF) run signoff/lane_partition.toml --only lock,design,bench --out build/signoff/lane_partition.ci
-CI_CHECKS ?= lock,design,bench,mutants
+	$(SIGNOFF) run signoff/lane_partition.toml --only lock,design,bench,coverage --out build/signoff/lane_partition.ci
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the reference model decodes what it encodes, and rejects a corrupted stream
 model-check:
@@ -291,6 +291,13 @@ sram-clock-lead-faults: $(PARTITION)/final/final.v
 	  grep "^FAIL $$expected" build/sram_clock_lead_fault/slow.log.new || { echo "$$fault: $$expected did not fail"; exit 1; }; \
 	done
 
+# power of each level over the steady windows of full-rate accumulation and
+# of BIST on all banks; the sign-off configurations must name the heavier
+.PHONY: power-window
+power-window: $(PARTITION)/final/final.gds build/meltwater/final/final.gds
+	$(PYTHON) scripts/power_window.py --out build/power_window --chosen workload | tee build/power_window.txt
+
+
 # flat timing of the top with its partitions, each mode and corner a session
 FLAT := build/flat
 FLAT_TOP_NETLIST ?= build/meltwater/final/final.v
@@ -362,3 +369,37 @@ current-density-faults:
 	  sed "s|^|$$name: |" $$out/failed.log; \
 	done; \
 	test $$found -gt 0 || { echo "no bad input under tests/cases/current_density"; exit 1; }
+
+# every level from a clean checkout to GDS and views, the whole sign-off of
+# each level, then the project's own checks; every step runs, and the last
+# line counts them
+SIGNOFF_NETLISTS := NETLIST=$(PARTITION)/final/final.v
+SIGNOFF_TOP_NETLISTS := LEVEL=meltwater NETLIST=build/meltwater/final/final.v PARTITION_NETLIST=$(PARTITION)/final/final.v
+SIGNOFF_STEPS := signoff-build signoff-partition signoff-top sram-clock-lead sram-clock-lead-faults flat-timing \
+  flat-timing-faults current-density current-density-faults power-window signoff-sims
+.PHONY: signoff signoff-build signoff-partition signoff-top signoff-sims
+signoff:
+	@mkdir -p build
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff step failed: $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+signoff-build:
+	$(MAKE) final views image
+	$(MAKE) top-final top-gds top-views top-image
+signoff-partition:
+	$(SIGNOFF) run signoff/lane_partition.toml
+signoff-top:
+	$(SIGNOFF) run signoff/meltwater.toml
+signoff-sims:
+	$(MAKE) scan-shift $(SIGNOFF_NETLISTS)
+	$(MAKE) scan-shift $(SIGNOFF_TOP_NETLISTS)
+	$(MAKE) reset-x $(SIGNOFF_NETLISTS)
+	$(MAKE) reset-x $(SIGNOFF_TOP_NETLISTS)
+	$(MAKE) scan-shift-faults $(SIGNOFF_NETLISTS)
+	$(MAKE) scan-shift-faults $(SIGNOFF_TOP_NETLISTS)
+	$(MAKE) reset-x-faults $(SIGNOFF_NETLISTS)
+	$(MAKE) reset-x-faults $(SIGNOFF_TOP_NETLISTS)

@@ -16,7 +16,7 @@ TOP_LAYOUT_ENV = RESULTS=$(TOP)/layout NETLIST=$(TOP)/synth/netlist.v SDC=$(TOP_
 TOP_RUN ?=
 MELTWATER_EARLY_INPUT := $(TOP)/layout/place.def
 
-.PHONY: top-abstract top-synth top-floorplan top-scan top-grid top-place top-image top-cts top-route top-final top-gds
+.PHONY: top-abstract top-synth top-floorplan top-scan top-grid top-place top-image top-cts top-route top-final top-gds top-views
 
 top-abstract: $(TOP)/abstract/lane_partition.lef
 top-synth: $(TOP)/synth/netlist.v
@@ -29,12 +29,13 @@ top-cts: $(TOP)/layout/cts.def
 top-route: $(TOP)/layout/route.def
 top-final: $(TOP)/final/final.def
 top-gds: $(TOP)/final/final.gds
+top-views: $(TOP)/views/meltwater.lef $(foreach corner,slow typ fast,$(TOP)/views/meltwater_$(corner).lib)
 
 # early abstract of the partition, from its floorplan
 $(TOP)/abstract/inputs.sha256: $(TOP_PARTITION_FLOORPLAN).def flow/meltwater/abstract.tcl FORCE
 	$(hash_inputs)
 $(TOP)/abstract/lane_partition.lef: $(TOP)/abstract/inputs.sha256
-	PARTITION_FLOORPLAN=$(TOP_PARTITION_FLOORPLAN).odb ABSTRACT=$@ $(TOP_RUN) \
+	ABSTRACT_DB=$(TOP_PARTITION_FLOORPLAN).odb ABSTRACT=$@ $(TOP_RUN) \
 	  $(call layout,flow/meltwater/abstract.tcl,$(@D)/abstract.log)
 
 # synthesis, with the partitions as black boxes timed by their view where one exists
@@ -98,6 +99,18 @@ $(TOP)/final/final.gds: $(TOP)/final/final.def build/lane_partition/final/final.
 	klayout -zz -r flow/common/stream.py -rd design=$< -rd gds=$@ -rd top=meltwater \
 	  -rd lefs="$(CELL_LEFS) $(TOP_PARTITION_LEF)" -rd cells="$(CELL_GDS) build/lane_partition/final/final.gds" \
 	  > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
+
+# hand-off views of the routed top, each corner in a session of its own
+$(TOP)/views/meltwater.lef: $(TOP)/final/final.def flow/meltwater/abstract.tcl
+	@mkdir -p $(@D)
+	ABSTRACT_DB=$(TOP)/final/final.odb ABSTRACT=$@ $(call layout,flow/meltwater/abstract.tcl,$(@D)/abstract.log)
+$(TOP)/views/view.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+$(TOP)/views/meltwater_%.lib: $(TOP)/final/final.def $(TOP)/views/view.sdc flow/meltwater/view.tcl
+	VIEW_DB=$(TOP)/final/final.odb VIEW_SPEF=$(TOP)/final/final.spef VIEW_SDC=$(TOP)/views/view.sdc VIEW=$@ CORNER=$* \
+	  CELL_CORNER=$(CELL_CORNER_$*) PARTITION_VIEW=build/lane_partition/views/lane_partition_$*.lib \
+	  $(call layout,flow/meltwater/view.tcl,$(@D)/view_$*.log)
 
 # pictures of the placed and the routed top
 top-image: $(TOP)/final/final.png

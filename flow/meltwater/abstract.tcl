@@ -1,5 +1,5 @@
 set_thread_count $::env(THREADS)
-read_db $::env(PARTITION_FLOORPLAN)
+read_db $::env(ABSTRACT_DB)
 
-# Metal1 to TopMetal1 are the partition's own, so the abstract blocks them whole
+# every routing layer in use is the block's own, so the abstract blocks it whole
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
