@@ -75,8 +75,9 @@ sign-off report of its level.
        1, and ``trst_n`` is released without a synchronizer.
      - ``test=tap`` (IDCODE from the first ``tck`` edge after ``trst_n``
        rises), ``test=scan`` (with ``scan_mode`` = 1 a reset released takes
-       effect at the first ``tck`` edge). The scan shift simulation through
-       every chain of the netlist is open.
+       effect at the first ``tck`` edge), ``make scan-shift`` on the final
+       netlists of both levels (every chain gives the pattern back after
+       exactly its traced length)
    * - R6
      - Sign-off computed IR drop at the workload's average power, and a run
        of 8 frames with its readout averages about 0.38 of peak SRAM energy,
@@ -123,8 +124,9 @@ sign-off report of its level.
      - The banks pair pin edge to pin edge around two 80 um channels (bank 0
        MX under bank 1 R0, bank 2 MX under bank 3 R0), at 52 to 57%.
      - run record "Bank channel density" (61% and 57% placed, before the
-       clock tree) and the global-route figures of run record "Front-end
-       region". Detailed routing of the channels is open
+       clock tree), the global-route figures of run record "Front-end
+       region", and run record "Partition clock tree, routing and hand-off
+       views" (detailed routing with no marker)
    * - C1
      - Frames sent back to back: the top counted end codes, and saw a run's
        last end code several cycles after the partition had parsed it, when
@@ -158,9 +160,9 @@ sign-off report of its level.
      - ``scan_en`` is left unconstrained in the ``shift`` timing, so that
        capture paths on ``tck``, across the trees too, are timed and
        repaired for hold (Specification, section Test).
-     - the ``shift`` constraints of both levels leave ``scan_en`` free and
-       pass the early sign-off. The ``shift`` timing report with hold
-       repair on the clock trees is open until the clock tree stage
+     - the whole sign-off of both levels (hold in ``shift`` at every
+       corner) and ``make flat-timing`` (run record "Top clock trees, routing
+       and flat timing"), after the top's trees were balanced for scan shift
    * - C4
      - A decode width of 3 cannot meet the 18-cycle landing: a word of 32
        one-bit codewords needs 11 groups, and the last lands at edge 19.

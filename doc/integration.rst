@@ -5,8 +5,8 @@ Meltwater-SFE integration notes
 ``lane_partition`` inside. The chip places it with its south edge against the
 link and readout hub, which owns both wide interfaces, and feeds it from the
 chip grid through TopMetal2 taps on the other three edges. The outline is a
-2.5:1 rectangle of about 3,798 x 1,519 um (estimate, fixed at RTL freeze from
-the partition outline, see the Specification, section Floorplan). Signals
+2.5:1 rectangle of 3,798.24 x 1,519.30 um, fixed at RTL freeze (Specification,
+section Floorplan). Signals
 route on Metal1 to Metal5 and supplies on TopMetal1 and TopMetal2. Port
 behaviour is defined in the Interface.
 
@@ -47,9 +47,24 @@ The south edge follows the hub's port order, from west to east:
      - centred under ``u_partition3``'s ``lane_data`` pins
 
 A lane group is 34 pins (65 um) and the readout group 67 pins (127 um). The
-x range of each group is printed by the top's floorplan step and is to be
-taken from that run's log and the LEF abstract. The figures here are the
-rule, not a measurement.
+top's floorplan step prints the x range of each group, and the block's LEF
+abstract holds every pin:
+
+.. list-table:: South pin groups as placed
+   :header-rows: 1
+
+   * - Group
+     - x of the first and last pin
+   * - lane 0
+     - 364.80 to 428.16 um
+   * - lane 1
+     - 1,314.24 to 1,377.60 um
+   * - readout
+     - 1,836.00 to 1,962.72 um
+   * - lane 2
+     - 2,263.68 to 2,327.04 um
+   * - lane 3
+     - 3,213.12 to 3,276.48 um
 
 West edge
 ~~~~~~~~~
@@ -170,16 +185,17 @@ are off the chains, and ``trst_n`` may be held low to keep the TAP idle.
      - Flops
    * - ``u_partitionq``, four chains
      - ``scan_in[4q+3:4q]`` to ``scan_out[4q+3:4q]``
-     - about 900 each (estimate)
+     - 539 each
    * - top, core domain
      - ``scan_in[16]`` to ``scan_out[16]``
-     - to be measured
+     - 706
    * - top, fabric domain
      - ``scan_in[17]`` to ``scan_out[17]``
-     - to be measured
+     - 108
 
-Chain lengths and order are to be taken from the stitched netlists and the
-scan shift simulation through every chain. The RTL ties ``scan_out`` low, so
+The lengths are traced from the final netlists, and a pattern shifted through
+every chain comes back after exactly that many ``tck`` cycles (``make
+scan-shift``). The RTL ties ``scan_out`` low, so
 only the netlists after stitching shift.
 
 
@@ -189,51 +205,45 @@ Supply taps
 Each rail (VDD, VSS) enters at six TopMetal2 taps: two on the north edge and
 two on each side edge, in the southern half nearest the strip. The south edge has none. Each tap is at least 6 um of TopMetal2
 over at least 9 TopVia2 cuts (Specification, section Power grid and IR drop).
-The block's TopMetal2 straps are 10 um wide at a 40 um pitch, VDD and VSS
+The block's TopMetal2 straps are 12 um wide at a 40 um pitch, VDD and VSS
 alternating.
 
-.. list-table:: Tap positions
+.. list-table:: Tap positions, TopMetal2, 12 x 12 um
    :header-rows: 1
 
    * - Rail
      - Edge
      - Rule
-     - Centre for a 3,798 x 1,519 um outline (estimate)
-     - Measured
+     - Centre
    * - VDD
      - north
-     - 20 um west of x = width / 4, 12 um wide, on the northmost VDD strap
-     - x = 928 um
-     - to be measured
+     - 20 um west of x = width / 4, on the northmost VDD strap
+     - (928.00, 1,513.30) um
    * - VSS
      - north
      - 20 um east of x = width / 4
-     - x = 968 um
-     - to be measured
+     - (968.00, 1,513.30) um
    * - VDD
      - north
      - 20 um west of x = 3 x width / 4
-     - x = 2,828 um
-     - to be measured
+     - (2,828.00, 1,513.30) um
    * - VSS
      - north
      - 20 um east of x = 3 x width / 4
-     - x = 2,868 um
-     - to be measured
-   * - VDD, VSS
+     - (2,868.00, 1,513.30) um
+   * - VDD
      - west and east
-     - on the strap of the rail nearest y = height / 8, 10 um wide, 12 um
-       long
-     - y = 190 um
-     - to be measured
-   * - VDD, VSS
+     - on the VDD strap nearest y = height / 8, and nearest 3 x height / 8
+     - (6.00, 208.78) and (6.00, 568.78) um on the west edge, x = 3,792.24 um
+       on the east edge
+   * - VSS
      - west and east
-     - on the strap of the rail nearest y = 3 x height / 8
-     - y = 570 um
-     - to be measured
+     - on the VSS strap nearest y = height / 8, and nearest 3 x height / 8
+     - (6.00, 188.78) and (6.00, 588.78) um on the west edge, x = 3,792.24 um
+       on the east edge
 
-The top's grid step prints every tap's box and centre, and the measured
-column is to be filled from that run once the partition outline is fixed.
+The top's grid step prints every tap's box and centre, and the sign-off
+configuration feeds each rail at exactly these points.
 
 
 Hand-off views
@@ -248,13 +258,17 @@ Hand-off views
      - the block with the four partitions merged in
    * - LEF
      - abstract with the signal pins above, the supply taps and the
-       obstructions
+       obstructions (``build/meltwater/views/meltwater.lef``)
    * - Liberty
-     - timing views at the slow (1.08 V, 125 C), typical and fast corners
+     - timing views at the slow (1.08 V, 125 C), typical and fast corners,
+       each written in a session of its own
+       (``build/meltwater/views/meltwater_{slow,typ,fast}.lib``)
    * - netlist
      - the final Verilog netlist, partitions as their own netlists
    * - SPEF
-     - extracted parasitics of each corner, one file per level
+     - extracted parasitics of each level at the nominal corner (the kit's
+       extraction rules are nominal only, and sign-off scales them by 1.12
+       and 0.88 for the slow and fast corners)
    * - SDC
      - the ``func`` and ``shift`` constraints of the block
    * - IR and current density

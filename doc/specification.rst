@@ -546,37 +546,40 @@ lower part of a bus column along the west side. The column also carries each
 bank's request bus up and its read data down, because nothing crosses an SRAM:
 Metal4 and below are blocked, and Metal5 runs east to west.
 
-.. list-table:: Partition size (estimate until the first synthesis)
+.. list-table:: Partition outline, fixed at RTL freeze
    :header-rows: 1
 
    * - Quantity
      - Derivation
      - Value
    * - standard-cell area
-     - 16,000 cells x 16 um2
-     - 256,000 um2
+     - the synthesized netlist with its scan flops, measured at the
+       floorplan by the project's utilization script
+     - 260,836 um2
    * - SRAMs with 10 um halos
-     - 4 x 705.49 x 239.77 um
-     - 676,600 um2
+     - 4 x 705.49 x 239.77 um, as the rows are cut
+     - 667,443 um2
    * - placeable area at 52%
-     - 256,000 / 0.52
-     - 492,300 um2
-   * - partition core
-     - 492,300 + 676,600
-     - 1.17 mm2
-   * - core
-     - an SRAM column 705.5 um wide and 1,079 um tall, a west bus column of
-       about 195 um and about 220 um below bank 0, rounded to 1,875 sites of
-       0.48 um and 344 rows of 3.78 um
-     - 900.0 x 1,300.3 um
+     - 260,836 / 0.52
+     - 501,608 um2
+   * - core at 52%
+     - 501,608 + 667,443 over 1,875 sites of 0.48 um (900 um, an SRAM column
+       705.5 um wide and a west bus column of about 195 um)
+     - 344 rows of 3.78 um, 900.0 x 1,300.3 um, 51.9%
+   * - core as fixed
+     - 348 rows, 900.0 x 1,315.4 um
+     - 50.5%
    * - outline
      - the core with margins of 4.8 um and 7.56 um on the track grids
-     - 909.6 x 1,315.4 um
+     - 909.6 x 1,330.6 um
 
 Utilization always means standard-cell area over the placeable area (the core
 less the SRAMs with their halos), as measured by the project's own floorplan
-check. The first synthesis replaces the cell area above. The outline is fixed
-at RTL freeze.
+check, which holds it between 50% and 54%. The outline keeps the 348 rows
+that the first synthesis gave. A trial of the 344 rows that 52% asks for
+(run ``outline-344-rows``) routed clean but left the partition 0.08 ns of
+setup slack against 0.32 ns, with the region below bank 0 15 um shorter and
+its routing slower to converge, so the four rows stay.
 
 Each bank channel is 80 um, or 60 um and 15 rows of 3.78 um once the halos are
 taken off, which is 38,870 um2 for two banks. The logic of one bank is
@@ -586,34 +589,37 @@ the clock tree. A 40 um channel would leave five rows and start above 78%.
 Top
 ~~~
 
-.. list-table:: Top size (estimate until the partitions are hardened)
+.. list-table:: Top outline, fixed at RTL freeze
    :header-rows: 1
 
    * - Quantity
      - Derivation
      - Value
    * - width
-     - 4 x 909.6 + 3 x 40 um channels + 2 x 20 um margins
-     - 3,798 um
+     - 4 x 909.6 + 3 x 39.84 um channels + 2 x 20.16 um margins, on the
+       site grid
+     - 3,798.24 um
    * - height
-     - 3,798 / 2.5
-     - 1,519 um
+     - 3,798.24 / 2.5
+     - 1,519.30 um
    * - strip below the partitions
-     - 1,519 - 1,315 - 20 um north margin
-     - 184 um, about 170 um of rows after the core inset and the 4 um
+     - 1,519.30 - 1,330.56 - 20.16 um north margin
+     - 168.6 um, 609,676 um2 of rows after the core inset and the 4 um
        partition halo
    * - top's own cells
-     - 12,000 cells x 16 um2
-     - 192,000 um2, about 30% of the strip's 635,000 um2
+     - the synthesized top with its scan flops, at the floorplan
+     - 66,975 um2, 11.0% of the strip
    * - die
-     - 3,798 x 1,519 um
+     - 3,798.24 x 1,519.30 um
      - 5.77 mm2
+
+The top's own logic came out at 3,499 cells against the 12,000 estimated, so
+the strip is sparse. Its height is what the 2.5:1 outline leaves under the
+partitions, and nothing was added to fill it.
 
 The channels between partitions are 40 um, under the 50 um limit, and carry
 the top's TopMetal1 straps and little signal, since every partition port is on
-the south edge. The floorplan step prints the die, strip and strip
-utilization, which replace these estimates once the partition outline is
-fixed.
+the south edge.
 
 
 Clock tree
@@ -625,6 +631,16 @@ and is balanced to the partitions' pins, counting their internal latency from
 the timing views. The fabric tree stays in the west end of the strip, and the
 ``tck`` tree serves the TAP there and, through the clock muxes, both other
 trees in ``shift``.
+
+In ``shift`` all three trees run on ``tck``, so their registers must be
+clocked together there, although they are asynchronous in ``func``. The
+clock muxes take ``tck`` straight from its port. After the trees are built,
+the flow measures the mean arrival of the top's core registers and brings the
+other sinks to it with chains of buffers: each partition's clock pin, whose
+registers lie a further 1.48 ns inside at the slow corner (the partition's
+final stage writes this figure), and the roots of the fabric and TAP trees.
+At the top's clock-tree stage the core, fabric and TAP registers and the
+partitions' registers all arrive within 0.1 ns of 2.7 ns at the slow corner.
 
 Each SRAM clock pin is clocked early, on its own shallower branch, ahead of
 the flops around it. The offset is derived at the slow corner from the
@@ -655,11 +671,12 @@ about 0.32 ns, and the 5% derate:
      - 0.8 ns
 
 The offset is held between 0.3 and 0.8 ns at the slow corner, with 0.5 ns as
-the target. At the fast corner both the offset and the hold requirement
-shrink by about half. The offset rests on estimates of wire and tree delays,
-and is to be measured in the partition's clock-tree run and checked there by
-the project's script.
-
+the target, and must stay positive at the typical and fast corners. The flow
+takes both clock pins of a bank off the register tree before it is built, and
+afterwards feeds them from one buffer in the bank's channel, tapped from the
+tree net whose arrival brings the pins nearest 0.5 ns ahead of the mean of
+the bank's registers. ``make sram-clock-lead`` measures the offset of every
+bank on the final netlist and parasitics, one corner a session.
 
 Power grid and IR drop
 ----------------------
@@ -690,17 +707,30 @@ south strip is farthest from them, so the side taps sit in the southern half
 of each side edge. The positions are given in the Integration notes.
 
 Peak power is the heavier of two workloads: full-rate accumulation in every
-partition (both ports of all 16 banks busy every cycle, about 9.2 mW a bank
-at typical from the energies above) and BIST on all 16 banks at once. Each is
-measured per cycle over a steady window of its run. The ``test=workload`` and
-``test=bist`` runs print their windows as ``FIGURE peak_from_ns`` and
-``FIGURE peak_to_ns``. The power workload of each level's sign-off
-configuration is the heavier of the two runs, over that window. Which one is
-heavier is to be measured from a power report of each window, and the choice
-is written here with its figures. A whole run with its readout
-averages about 0.4 of peak, so a whole-run average would understate the drop
-by a factor of about 2.5. The first estimate of peak is 250 mW, so 1.25 times
-peak draws about 260 mA a rail at 1.2 V.
+partition (both ports of all 16 banks busy every cycle) and BIST on all 16
+banks at once. Each is measured over a steady window of its run: the
+``test=workload`` and ``test=bist`` runs print their windows as
+``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``. Sign-off's own power check
+over each window gives:
+
+.. list-table:: Power over each window (run ``power-window``, typical corner)
+   :header-rows: 1
+
+   * - Window
+     - ``lane_partition``
+     - ``meltwater``
+   * - full-rate accumulation
+     - 50.5 mW
+     - 208.0 mW
+   * - March B on all banks
+     - 19.3 mW
+     - 82.9 mW
+
+Full-rate accumulation is the peak, so the power workload of both levels'
+sign-off configurations is ``test=workload`` over its window. At 1.25 times
+peak the block draws 260 mW, 217 mA a rail at 1.2 V. A whole workload run
+with its readout averages 0.18 of the peak window, so a whole-run average
+would understate the drop about fivefold.
 
 The 2% static drop allowed at 1.25 times peak is shared between the levels,
 since their drops add:
@@ -737,8 +767,11 @@ on TopMetal1 and 16 mA on TopMetal2. Two sizes follow:
   power, which needs at least 35 Via4 cuts a rail (0.28 mA a cut allowed), so
   every crossing of a Metal5 strap with an SRAM stripe gets a full cut array.
 
-These currents rest on the 250 mW estimate and are to be measured from the
-sign-off power run of each level over the peak window.
+``make current-density`` holds every strap, rail and via array of both rails
+under 70% of these limits at 1.25 times the sign-off currents over the peak
+window. The worst share is 21.9% in a partition (a cell's Metal1 supply pin)
+and 28.8% at the top (a Metal1 rail), and the busiest tap carries 44.6 mA at
+1.0 times peak, 23% of its TopMetal2 limit at 1.25 times.
 
 
 Timing budgets
@@ -814,18 +847,26 @@ chain crosses a level.
      - ``scan_in[17]``, ``scan_out[17]``
      - the top's fabric-domain flops
 
-A partition holds about 3,500 flops (estimate), so its chains are about 900
-flops long. Chain lengths are to be measured from the stitched netlists. A
-lockup latch (sg13g2_dllrq_1) joins any two clock trees on one chain. Clock
-gates are sg13g2_slgcp_1 with SCE on ``scan_en``, in the banks, the parser and
-the readout engine.
+A partition holds 2,156 scan flops, so its four chains hold 539 each. The
+top's core chain holds 706 and its fabric chain 108. A chain never ends on a
+synchronizer's first stage. No chain mixes clock trees, so no lockup latch
+(sg13g2_dllrq_1) is needed. Clock gates are sg13g2_slgcp_1 with SCE on
+``scan_en``, in the banks, the parser and the readout engine.
 
 In ``shift`` both trees run on ``tck``, so capture paths between the core and
 fabric trees, and from the ``tck``-driven TAP into them, are real paths at
 capture. The ``shift`` constraints of both levels therefore leave ``scan_en``
-unconstrained, so that capture paths on ``tck`` are timed and repaired for
-hold as well as shift paths. This rule is open until a ``shift`` timing run
-shows the capture paths in its report.
+unconstrained, so that capture paths on ``tck`` are timed as well as shift
+paths, and the top's flow repairs hold in ``shift`` after the clock tree and
+again after routing.
+
+``make scan-shift`` traces every chain in a netlist and shifts a
+pseudo-random pattern through all of them at once, and every chain must give
+it back after exactly its traced length. ``make reset-x`` starts every
+register of a netlist at X, resets each domain with the clocks running and
+checks that no control output is X or Z from the third cycle of reset on.
+Both run on the final netlists of either level (the top flat with its
+partitions).
 
 March B runs on all 16 banks at once, started from CONTROL or from the TAP,
 and reports pass or fail and the first failing word for each bank. The TAP's
@@ -833,57 +874,67 @@ IDCODE, BYPASS, BIST start and BIST status, and March B on every bank, are
 tested in simulation of the final netlist.
 
 
-Estimates and figures to be measured
-------------------------------------
+RTL freeze
+----------
 
-.. list-table:: Figures that rest on estimates
+The RTL is frozen at commit ``ab5091e``, with ``DECODE_WIDTH`` = 4, and both
+outlines are fixed at that point: ``lane_partition`` at 909.6 x 1,330.56 um
+and ``meltwater`` at 3,798.24 x 1,519.30 um. A later change to the RTL needs a
+reason from a report, a review or a failing test, and is listed with it in the
+README.
+
+
+Estimates and their measurements
+--------------------------------
+
+.. list-table:: Planning estimates against the measured figures
    :header-rows: 1
 
    * - Figure
-     - Value here
-     - Rests on
-     - Replaced by
+     - Estimate
+     - Measured
+     - Run
    * - partition outline
-     - 909.6 x 1,315.4 um
-     - 16,000 cells of 16 um2
-     - the first synthesis of ``lane_partition``
+     - 909.6 x 1,315.4 um at 16,000 cells of 16 um2
+     - 909.6 x 1,330.6 um, 50.5% (section Floorplan)
+     - ``outline-344-rows``, ``make check-floorplan``
    * - top strip utilization
      - about 30%
-     - 12,000 cells of 16 um2
+     - 11.0%
      - the top's floorplan step
    * - peak power and rail current
      - 250 mW, 260 mA at 1.25 x peak
-     - planning estimate
-     - the sign-off power runs over the peak window
+     - 208 mW, 217 mA at 1.25 x peak
+     - ``power-window``
    * - SRAM power
      - 9.2 mW a bank at full rate
-     - the kit's typical energies only
-     - the sign-off power run
+     - 9.1 mW a bank (36.6 mW for four)
+     - ``power-window``
    * - SRAM early clock
      - 0.5 ns, range 0.3 to 0.8 ns
-     - the kit's slow Liberty and estimated wire delays
-     - the partition's clock-tree run
+     - 0.52 to 0.56 ns at the slow corner
+     - ``make sram-clock-lead``
    * - read path slack
      - about 1.4 ns before wire and clock variation
-     - the kit's slow Liberty
-     - the partition's routed timing
+     - the partition's worst setup path is elsewhere (0.30 ns at the parser's
+       table gate)
+     - sign-off of ``lane_partition``
    * - sustained-workload landing edge
      - about 15
-     - the credit loop above
-     - the ``test=workload`` run's assertion
+     - 15
+     - ``FIGURE landing_workload_cycles``
    * - throughput
      - goal 15,500 hits per 1,000 cycles
-     - the parser's two groups a word
-     - ``FIGURE hits_per_kcycle`` of the ``test=workload`` run
+     - 15,917
+     - ``FIGURE hits_per_kcycle``
    * - BIST duration
      - about 8,704 cycles
-     - one operation a cycle
-     - ``FIGURE bist_ns`` of the ``test=bist`` run
+     - 74,371 ns (8,739 cycles)
+     - ``FIGURE bist_ns``
    * - chain length
      - about 900 flops
-     - 3,500 flops a partition
-     - the stitched netlists
+     - 539 in a partition, 706 and 108 at the top
+     - ``make scan-shift``
 
-The SRAM figures come from a Liberty model at three corners but have no
-extracted layout behind them, so every figure that rests on them is an
-estimate until the routed partition is timed.
+The SRAM figures come from the kit's Liberty at three corners, and the power
+figures from its typical corner, so they carry the accuracy of those models.

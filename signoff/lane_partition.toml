@@ -63,6 +63,17 @@ to_ns = "peak_to_ns"
 [decks]
 extra_rules = false
 
+# the outline, fixed at RTL freeze (specification, section RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 909.595
+max = 909.605
+
+[[goal]]
+figure = "die_height_um"
+min = 1330.555
+max = 1330.565
+
 [files]
 synth = "build/lane_partition/synth/netlist.v"
 def = "build/lane_partition/final/final.def"

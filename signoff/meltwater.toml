@@ -139,6 +139,17 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]"]
 reason = "no register has a field in bits 15:6 of a write, and HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike"
 
+# the outline, fixed at RTL freeze (specification, section RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 3798.235
+max = 3798.245
+
+[[goal]]
+figure = "die_height_um"
+min = 1519.295
+max = 1519.305
+
 [files]
 synth = "build/meltwater/synth/netlist.v"
 def = "build/meltwater/final/final.def"

@@ -1,0 +1,82 @@
+Top clock trees, routing and flat timing
+========================================
+
+The top was taken from its placement through the clock trees, routing,
+extraction and GDS on the routed partition's views, and then timed flat with
+its four partitions by ``make flat-timing``. Each row of the table below is
+one build of the top; the causes and fixes follow.
+
+=================  =========================================================  ==========================================
+Run                What failed                                                Fix
+=================  =========================================================  ==========================================
+top-route-1        routed setup -1.03 ns; core tree 1.25 to 3.99 ns, tck      each tree starts at its own net: the
+                   tree 0.24 to 4.01 ns                                       muxes' outputs and tck
+top-route-2        four VDD-VSS shorts on TopMetal2 at the north taps;        the north taps cut every strap of the
+                   reset recovery -0.78 ns                                    other rail that they cross; resets are
+                                                                              bounded from their pins
+top-route-3        sign-off (scratch copy): 11 unread inputs, 510 crossings   [[allow]] and [[crossing]] entries;
+                   unlisted, 46 ports without a buffer, hold in shift         buffers at every switching port; the
+                   -3.85 ns and port skew in shift 3.28 ns                    trees balanced for scan shift
+flat-timing-1      func slow -0.55 ns, scan_out of a chain ending at bank 3   top registers 1.2 ns after the
+                                                                              partitions' (below); scan ports get
+                                                                              1 ns outside in func
+flat-timing-2      shift hold -2.51 ns, TAP to core synchronizer              the muxes take tck ahead of the TAP's
+                                                                              delay chain
+flat-timing-3      func slow -0.59 ns on core_rst_n to partition 2's          core_rst_n bound 8.0 ns; hold repaired
+                   synchronizer; shift hold -0.18 ns at the crossings         in shift after the tree and the route
+top-route-4        sign-off: every timing, layout and logic check passes      (see "Whole sign-off runs")
+flat-timing-4      none                                                       
+=================  =========================================================  ==========================================
+
+Clock trees
+-----------
+
+Built from the clock ports, the tree of ``tck`` took in everything behind
+both clock muxes, and the core tree was delayed to meet it::
+
+   CTS-0901  Latency 1249.1 - 3992.6 ps, skew 2743.6 ps   (core_clk)
+   CTS-0901  Latency 235.5 - 4009.5 ps, skew 3774.1 ps    (tck)
+
+Each tree now starts at its own net (``-clk_nets``). With only the slow corner
+loaded, the builder still clocked the top's registers at 3.9 ns against the
+partitions' registers at 2.7 ns (pin at 1.2 ns and 1.48 ns inside), which
+flat timing showed as a 0.55 ns miss. Loading the fast corner with the
+partition's fast view, as the partition's own flow does, cured that: the top's
+registers and the partitions' now arrive together at 2.7 ns.
+
+In scan shift ``tck`` clocks the core, fabric and TAP trees at once, and the
+first sign-off found the TAP's registers 3.3 ns ahead of the core's. The flow
+now adds a chain of buffers at the root of the fabric tree (20 cells) and of
+the TAP's tree (19 cells) until their registers' mean arrival meets the core
+registers', and the clock muxes take ``tck`` from its port, ahead of the TAP's
+chain. Each partition's clock pin gets a chain too where its registers would
+arrive early (one buffer each on the final top).
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` reads both levels' final netlists and parasitics
+(the flow's nominal extraction, one corner's Liberty a session), the top's
+constraints of the mode, and times every register of both levels through both
+trees. Worst paths of run flat-timing-4:
+
+===========  ========  ========  =====================================================================
+Mode, corner Setup ns  Hold ns   Worst path
+===========  ========  ========  =====================================================================
+func slow    0.322     0.305     setup: u_parser.table_length[3][0] to the table gate's enable (in u_partition0 and 1)
+func typ     2.802     0.157     hold: lane2_data[31] to its elastic buffer's input register
+func fast    3.189     0.078     hold: lane2_data[31] to its elastic buffer's input register
+shift slow   2.949     0.230
+shift typ    3.222     0.157
+shift fast   3.395     0.083     hold: u_register_file.acknowledge to the AHB slave's synchronizer
+===========  ========  ========  =====================================================================
+
+Paths across a partition's boundary have at least 4.03 ns of setup and
+0.31 ns of hold slack in every mode and corner.
+
+Unchecked
+---------
+
+Flat timing uses the flow's nominal extraction at every corner, where sign-off
+scales the capacitance by 1.12 and 0.88 for the slow and fast corners, and it
+applies no crosstalk.
