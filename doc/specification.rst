@@ -912,7 +912,7 @@ Estimates and their measurements
      - ``power-window``
    * - SRAM early clock
      - 0.5 ns, range 0.3 to 0.8 ns
-     - 0.52 to 0.56 ns at the slow corner
+     - 0.49 to 0.59 ns at the slow corner, 0.18 to 0.22 ns at the fast one
      - ``make sram-clock-lead``
    * - read path slack
      - about 1.4 ns before wire and clock variation

@@ -60,19 +60,19 @@ Flat timing
 constraints of the mode, and times every register of both levels through both
 trees. Worst paths of run flat-timing-4:
 
-===========  ========  ========  =====================================================================
-Mode, corner Setup ns  Hold ns   Worst path
-===========  ========  ========  =====================================================================
-func slow    0.322     0.305     setup: u_parser.table_length[3][0] to the table gate's enable (in u_partition0 and 1)
-func typ     2.802     0.157     hold: lane2_data[31] to its elastic buffer's input register
-func fast    3.189     0.078     hold: lane2_data[31] to its elastic buffer's input register
-shift slow   2.949     0.230
-shift typ    3.222     0.157
-shift fast   3.395     0.083     hold: u_register_file.acknowledge to the AHB slave's synchronizer
-===========  ========  ========  =====================================================================
+============  ========  ========  =====================================================================
+Mode, corner  Setup ns  Hold ns   Worst path
+============  ========  ========  =====================================================================
+func slow     0.322     0.305     setup: u_parser.table_length[3][0] to the table gate's enable (in u_partition0 and 1)
+func typ      2.802     0.157     hold: lane2_data[31] to its elastic buffer's input register
+func fast     3.189     0.078     hold: lane2_data[31] to its elastic buffer's input register
+shift slow    2.949     0.230
+shift typ     3.222     0.157
+shift fast    3.395     0.083     hold: u_register_file.acknowledge to the AHB slave's synchronizer
+============  ========  ========  =====================================================================
 
 Paths across a partition's boundary have at least 4.03 ns of setup and
-0.31 ns of hold slack in every mode and corner.
+0.30 ns of hold slack in every mode and corner.
 
 Unchecked
 ---------

@@ -63,4 +63,38 @@ signoff-partition-1    drc, lvs, gatesim, electrical         GDS written without
                                                              planted faults; no buffer at ``rst_n``
 signoff-partition-2    electrical                            ``scan_en`` nets over their load limit in
                                                              ``shift``
+signoff-partition-3    none: SIGNOFF PASS                    
 =====================  ====================================  ==========================================
+
+Lines of the report of run signoff-partition-3::
+
+   PASS  slack        39 of 39 items passed
+         setup/func/slow_1p08V_125C  0.29772 ns, u_parser.start[28]$_DFFE_PN0P_/Q to u_parser.u_table_gate.u_cell/GATE
+         hold  0.096751 ns at the fast corner in both modes
+   PASS  clocks       10 of 10 items passed
+         slew/func/typ_1p20V_25C  80.181 ps (at most 150); port_skew/func/slow 0.10467 ns (at most 0.5)
+   PASS  electrical   19 of 19 items passed
+   PASS  ir           drop/VDD 0.034 % (at most 0.64), drop/VSS 0.032 %
+   PASS  drc          ran 590 KLayout rules, 0 markers
+   PASS  lvs          10 of 10 items passed
+   PASS  coverage     lines 100 % (511 of 511), branches 100 % (203 of 203)
+   PASS  mutants      26 of 30 (at least 85 %), control 20 of 20
+   SIGNOFF PASS lane_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Figures of that run: 15,521 cells synthesized, 19,572 placed, 298,810 um2 of
+cells, 1.59 m of signal wire, 50.5 mW over the peak window, clock latency
+1.48 ns with 0.22 ns of skew.
+
+.. image:: partition_route.png
+   :width: 300
+
+The SRAM clock lead measured by ``make sram-clock-lead`` on the final netlist
+and parasitics of that run:
+
+==========  ==================  =================
+Corner      Lead, ns (8 pins)   Bound
+==========  ==================  =================
+slow        0.493 to 0.591      0.3 to 0.8
+typ         0.300 to 0.356      positive
+fast        0.184 to 0.220      positive
+==========  ==================  =================

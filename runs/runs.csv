@@ -33,3 +33,17 @@ top-place-current-view,3499,detailed placement (scratch partition view),0.52,0.0
 top-place-current-make,3499,detailed placement (partition paths not timed),2.12,0.00,,,not timed (ideal clocks),not routed,,81568,meltwater_place.rst
 bank-channels,15525,global placement (measure of run clock-gates-at-registers),0.25,0.00,,,not timed (ideal clocks),over adjusted capacity only,,281579,bank_channels.rst
 top-place-early-views,3499,detailed placement (early views of the placed partition),0.52,0.00,,,not timed (ideal clocks),not routed,,,meltwater_place.rst
+partition-cts-region-kept,15525,clock tree (trial),-0.37 (before repair),,,,-1.08 (before repair),not routed,,,partition_route.rst
+partition-cts-region-deleted,15525,clock tree (trial),0.13 (before repair),,,,not repaired,not routed,,,partition_route.rst
+signoff-partition-1,15521,whole sign-off (GDS on wrong layers),0.32 (sign-off),0.00,,,0.08,0,425152 shapes missing from the GDS,297440,partition_route.rst
+signoff-partition-2,15521,whole sign-off,0.28 (sign-off),0.00,,,0.11,0,0,297400,partition_route.rst
+signoff-partition-3,15521,whole sign-off (SIGNOFF PASS),0.30 (sign-off),0.00,,,0.10,0,0,298810,partition_route.rst
+outline-344-rows,15521,final layout (scratch copy),0.08 (extracted),0.00,,,0.07,0,0,,outline_trial.rst
+top-route-1,3486,final layout,-1.03 (extracted),-5.93,,,0.16,0,0,,meltwater_route.rst
+top-route-2,3486,final layout,0.29 (extracted),0.00,,,0.09,0,4 (TopMetal2 shorts),,meltwater_route.rst
+top-route-3,3486,whole sign-off (scratch copy),,,,,-3.85 (shift),0,,,meltwater_route.rst
+flat-timing-1,65570,flat timing,-0.55 (func slow),,,,,,,,meltwater_route.rst
+flat-timing-2,65570,flat timing,0.32 (func slow),,,,-2.51 (shift slow),,,,meltwater_route.rst
+flat-timing-3,65570,flat timing,-0.59 (func slow),,,,-0.18 (shift fast),,,,meltwater_route.rst
+flat-timing-4,65570,flat timing,0.32 (func slow),0.00,,,0.08 (func fast),,,,meltwater_route.rst
+power-window,65570,sign-off power over both windows,,,,,,,,,power_window.rst
