@@ -293,9 +293,15 @@ sram-clock-lead-faults: $(PARTITION)/final/final.v
 
 # power of each level over the steady windows of full-rate accumulation and
 # of BIST on all banks; the sign-off configurations must name the heavier
-.PHONY: power-window
+.PHONY: power-window power-window-faults
 power-window: $(PARTITION)/final/final.gds build/meltwater/final/final.gds
 	$(PYTHON) scripts/power_window.py --out build/power_window --chosen workload | tee build/power_window.txt
+
+# the reports of power-window, read as if the configurations named the BIST window
+power-window-faults:
+	@if $(PYTHON) scripts/power_window.py --out build/power_window --chosen bist --reports > build/power_window_fault.txt; then \
+	  echo "the BIST window passed as the peak"; exit 1; fi
+	@grep "^FAIL sign-off's power window is test=bist" build/power_window_fault.txt
 
 
 # flat timing of the top with its partitions, each mode and corner a session
@@ -376,7 +382,7 @@ current-density-faults:
 SIGNOFF_NETLISTS := NETLIST=$(PARTITION)/final/final.v
 SIGNOFF_TOP_NETLISTS := LEVEL=meltwater NETLIST=build/meltwater/final/final.v PARTITION_NETLIST=$(PARTITION)/final/final.v
 SIGNOFF_STEPS := signoff-build signoff-partition signoff-top sram-clock-lead sram-clock-lead-faults flat-timing \
-  flat-timing-faults current-density current-density-faults power-window signoff-sims
+  flat-timing-faults current-density current-density-faults power-window power-window-faults signoff-sims
 .PHONY: signoff signoff-build signoff-partition signoff-top signoff-sims
 signoff:
 	@mkdir -p build

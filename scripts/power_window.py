@@ -23,13 +23,14 @@ def configuration(level, run, out, partition_mw):
     return path
 
 
-def measure(level, run, out, partition_mw=None):
-    config = configuration(level, run, out, partition_mw)
+def measure(level, run, out, partition_mw=None, again=True):
     folder = out / f"{level}_{run}"
     log = out / f"{level}_{run}.log"
-    with open(log, "w") as stream:
-        subprocess.run(["signoff", "run", str(config), "--only", "power", "--out", str(folder)],
-                       stdout=stream, stderr=subprocess.STDOUT)
+    if again:
+        config = configuration(level, run, out, partition_mw)
+        with open(log, "w") as stream:
+            subprocess.run(["signoff", "run", str(config), "--only", "power", "--out", str(folder)],
+                           stdout=stream, stderr=subprocess.STDOUT)
     report = folder / "report.json"
     if not report.exists():
         sys.exit(f"FAIL {level} {run}: the power run wrote no report (see {log})")
@@ -48,14 +49,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/power_window")
     parser.add_argument("--chosen", default="workload", help="the run that the sign-off configurations name")
+    parser.add_argument("--reports", action="store_true", help="read the reports of an earlier run of this script")
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
     results = {}
     for run in RUNS:
-        partition = measure("lane_partition", run, out)
-        top = measure("meltwater", run, out, partition_mw=partition["power_mw"])
+        partition = measure("lane_partition", run, out, again=not arguments.reports)
+        top = measure("meltwater", run, out, partition_mw=partition["power_mw"], again=not arguments.reports)
         results[run] = (partition, top)
 
     print(f"{'window':10} {'level':16} {'power mW':>9} {'macros mW':>10} {'window ns':>10}")
