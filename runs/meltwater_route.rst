@@ -52,6 +52,40 @@ registers', and the clock muxes take ``tck`` from its port, ahead of the TAP's
 chain. Each partition's clock pin gets a chain too where its registers would
 arrive early (one buffer each on the final top).
 
+Whole sign-off of the top
+-------------------------
+
+Run top-route-4 is the top as it stands, routed on the final partition views
+and judged with the partition's passing run beside it. Lines of its report::
+
+   PASS  crossings    14 of 14 items passed
+   PASS  slack        45 of 45 items passed
+         setup/func/slow_1p08V_125C   1.5943 ns, u_frame_sequencer.frame_q[2] to frame_count[47]
+         hold/shift/fast_1p32V_m40C   0.089327 ns, lane2_data[31] to its elastic buffer's input register
+   PASS  clocks       16 of 16 items passed
+         slew/func/typ_1p20V_25C      76.422 ps (at most 150)
+         port_skew/shift/slow/tck     0.45531 ns (at most 1.2), TAP registers at 2.67, mean 3.126
+   PASS  electrical   19 of 19 items passed
+   PASS  power        each lane_partition counts with the 50.5 mW of its own run; 208 mW in all
+   PASS  ir           drop 0.68 % on VDD and on VSS (at most 0.96), fed at the 6 taps of each rail
+   PASS  lvs          10 of 10 items passed
+   PASS  gatesim      24 of 24 items passed (March B, planted faults and TAP on the final netlist)
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       lane_partition signed off on the same GDS and RTL
+
+The DRC had not finished when this record was written. The top has fewer than
+10,000 cells of its own, so sign-off runs the kit's extra rules there, and one
+of its six flat runs (the latch-up rules LU.c and LU.c1) had run on one core
+for 161 minutes over the whole die with its sixteen SRAMs. The main
+deck (front end, back end and wells, in tiles) and the other five flat runs
+had finished with no marker (``Number of DRC errors for maximum rule set:
+0``, and no item in their reports). The same step of the clean checkout's
+``make signoff`` was still running too.
+
+.. image:: meltwater_route.png
+   :width: 450
+
 Flat timing
 -----------
 
