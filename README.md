@@ -22,13 +22,14 @@ TopMetal1 straps that are its supply pins.*
 its DRC had not finished when these figures were taken (see "Closed and
 open"). The figures below come from commit `650261c`: its `make signoff` in a
 clean checkout rebuilt both levels to the same DEF files, byte for byte, as
-the build that the top's sign-off and the project's checks ran on. The RTL is frozen at commit `ab5091e` (see "RTL
-freeze").
+the build that the top's sign-off and the project's checks ran on. The RTL
+is frozen at commit `ab5091e` (see "RTL freeze").
 
 ## Targets and results
 
-Both levels are signed off by the `signoff` command except where the table
-says otherwise; the project's own checks cover the rest.
+The last column names what measured each figure: a check of the `signoff`
+command, a testbench run, a project check (`make` target) or a run record in
+`runs/`.
 
 | Target | Limit | `lane_partition` | `meltwater` | Run |
 |---|---|---|---|---|
