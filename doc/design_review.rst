@@ -88,9 +88,11 @@ sign-off report of its level.
        window of sign-off is the heavier one's, marked by
        ``FIGURE peak_from_ns`` and ``FIGURE peak_to_ns``, and the
        current-density check scales its currents by 1.25.
-     - ``test=workload`` and ``test=bist`` print their windows. The power
-       report of each window, the choice, and the sign-off power run on it
-       are open.
+     - ``make power-window`` (sign-off's power over both windows at both
+       levels: accumulation 208 mW at the top against 82.9 mW for March B,
+       so both configurations name ``test=workload``; run record "Peak power
+       window"), the sign-off IR drop over that window, and
+       ``make current-density`` at 1.25 times its currents
    * - R7
      - Every fourth pixel hit (k = 2): every hit goes to one bank, and the
        block retires 4,000 hits per 1,000 cycles against 16,000. Pitch 2
