@@ -24,7 +24,7 @@ flat-timing-2      shift hold -2.51 ns, TAP to core synchronizer              th
                                                                               delay chain
 flat-timing-3      func slow -0.59 ns on core_rst_n to partition 2's          core_rst_n bound 8.0 ns; hold repaired
                    synchronizer; shift hold -0.18 ns at the crossings         in shift after the tree and the route
-top-route-4        sign-off: every timing, layout and logic check passes      (see "Whole sign-off runs")
+top-route-4        sign-off: 29 checks pass, DRC stopped at its time-out      listed in signoff/pending
 flat-timing-4      none                                                       
 =================  =========================================================  ==========================================
 
@@ -74,14 +74,19 @@ and judged with the partition's passing run beside it. Lines of its report::
    PASS  mutants      2 of 2 items passed
    PASS  levels       lane_partition signed off on the same GDS and RTL
 
-The DRC had not finished when this record was written. The top has fewer than
-10,000 cells of its own, so sign-off runs the kit's extra rules there, and one
-of its six flat runs (the latch-up rules LU.c and LU.c1) had run on one core
-for 161 minutes over the whole die with its sixteen SRAMs. The main
-deck (front end, back end and wells, in tiles) and the other five flat runs
-had finished with no marker (``Number of DRC errors for maximum rule set:
-0``, and no item in their reports). The same step of the clean checkout's
-``make signoff`` was still running too.
+The run ended with::
+
+   ERROR drc          2 of 3 items passed, 11192 s
+         error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+         note: decks.extra_rules = false holds only over 10,000 cells, and this design has 5,480: the extra rules were run
+   SIGNOFF FAIL meltwater (not signed off): 29 passed; failed: drc
+
+The top has fewer than 10,000 cells of its own, so sign-off runs the kit's
+extra rules there, and one of their six flat runs (the latch-up rules LU.c
+and LU.c1, on one core over the whole die with its sixteen SRAMs) was still
+running at the time-out. The main deck (front end, back end and wells, in
+tiles) and the other five flat runs finished with no marker (``Number of DRC
+errors for maximum rule set: 0``). The miss stands in ``signoff/pending``.
 
 .. image:: meltwater_route.png
    :width: 450

@@ -18,9 +18,9 @@ edge, the front end below bank 0, every port on the south edge, and the
 TopMetal1 straps that are its supply pins.*
 
 **Status: not signed off.** `lane_partition` signs off (`SIGNOFF PASS`).
-`meltwater` passes every check of its whole sign-off that has finished, but
-its DRC had not finished when these figures were taken (see "Closed and
-open"). The figures below come from commit `650261c`: its `make signoff` in a
+`meltwater` passes 29 checks of its whole sign-off, and its DRC stopped at
+sign-off's time-out in the latch-up rules, so it stands in `signoff/pending`
+(see "Closed and open"). The figures below come from commit `650261c`: its `make signoff` in a
 clean checkout rebuilt both levels to the same DEF files, byte for byte, as
 the build that the top's sign-off and the project's checks ran on. The RTL
 is frozen at commit `ab5091e` (see "RTL freeze").
@@ -40,7 +40,7 @@ command, a testbench run, a project check (`make` target) or a run record in
 | Static IR drop at 1.0 x peak (2% at 1.25 x, shared) | 0.64% partition, 0.96% top | 0.034% | 0.68% (VDD and VSS) | sign-off ir |
 | Strap and via current density at 1.25 x peak | under 70% of the DC limit | 21.9% | 28.8% | `make current-density` |
 | Peak power window | heavier of accumulation and March B | accumulation: 50.5 mW (March B 19.3 mW) | accumulation: 208.0 mW (March B 82.9 mW) | `make power-window`, runs/power_window.rst |
-| DRC, LVS, antennas, routing | no marker | clean | LVS, antennas and routing clean; DRC not finished | sign-off drc, lvs, antenna, routing |
+| DRC, LVS, antennas, routing | no marker | clean | LVS, antennas and routing clean; DRC: main deck and five of six parts of the extra rules clean, the latch-up part timed out after 180 minutes | sign-off drc, lvs, antenna, routing |
 | March B on every bank, TAP access, final netlist | pass | pass, with planted SRAM faults found | pass | sign-off gatesim (`test=bist`, `bist_fault`, `tap`) |
 | Scan shift through every chain, final netlist | every chain gives the pattern back | 4 chains of 539 | 16 x 539, 706, 108 | `make scan-shift` |
 | No control output unknown after reset, four-state | none | 9 outputs known | 10 outputs known | `make reset-x` |
@@ -75,7 +75,7 @@ the SRAM clock lead (`make sram-clock-lead`), strap and via current density
 shift simulation through every chain and the four-state reset simulation of
 both final netlists (`make scan-shift`, `make reset-x`), each with its bad
 inputs. Everything but the top's DRC takes about an hour on 15 cores; that
-DRC runs for hours (see "Closed and open").
+DRC runs past its 180-minute time-out (see "Closed and open").
 
 The build needs the installed tools named in `tools/README.rst`, the IHP
 SG13G2 process kit at `$PDK_ROOT`, OpenROAD and OpenSTA for pictures and the
@@ -128,15 +128,15 @@ whole sign-off of `lane_partition`; flat timing, the SRAM clock lead, current
 density, the power window, the scan shift and four-state reset simulations of
 both final netlists.
 
-Open: the DRC of `meltwater`. Because the top has fewer than 10,000 cells of
-its own, sign-off runs the kit's extra rules on it, and the latch-up rules
-among them (LU.c, LU.c1) run flat over the whole die with its sixteen SRAMs,
-on one core. They had run for 161 minutes without a result when
-these figures were taken, in the build's run and in the clean checkout's. The
-main deck and the other five parts of the extra rules had finished on the top
-with no marker, the partition's GDS inside passes DRC on its own, and the
-top's router check, LVS and antenna check are clean. Until a whole run of the top finishes, the block
-is not signed off.
+Open: the DRC of `meltwater`, listed in `signoff/pending`. Because the top has
+fewer than 10,000 cells of its own, sign-off runs the kit's extra rules on it,
+and the latch-up rules among them (LU.c, LU.c1) run flat over the whole die
+with its sixteen SRAMs, on one core. They had not finished when sign-off's
+time-out of 180 minutes (patience 3) ended the check. The main deck and the
+other five parts of the extra rules finished on the top with no marker, the
+partition's GDS passes DRC on its own, and the top's router check, LVS and
+antenna check are clean. A longer patience, in a run started early enough to
+finish, is the next step. Until then the block is not signed off.
 
 Not checked, or only in part:
 
