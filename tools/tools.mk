@@ -22,3 +22,7 @@ equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)"
 # $(call simulate,top module,sources and options): a four-state run that starts
 # every register at X, without the cells' specify paths and timing checks
 simulate = $(SIMULATION_TOOL) sim --top $(1) --timescale 1ns/1ps -nospecify $(2)
+
+# the router's repair on extracted wires, which the routing, ECO and scan
+# hold stages source
+export ROUTED_REPAIR := $(abspath tools/routed_repair.tcl)
