@@ -28,7 +28,7 @@ define hash_inputs
 endef
 FORCE:
 
-PHONY_STAGES := cts route final views
+PHONY_STAGES := cts route eco final views
 .PHONY: $(PHONY_STAGES) synth floorplan place checks equiv early early-partition early-top check-floorplan \
   image views-early widths ci ci-bench ci-partition-bench model-check ci-flow check-floorplan-faults checks-faults clean-partition FORCE
 
@@ -98,6 +98,7 @@ $(PARTITION)/views_early/lane_partition_%.lib: $(PARTITION)/layout/place.def $(P
 # clock tree, routing and the final layout
 cts: $(PARTITION)/layout/cts.def
 route: $(PARTITION)/layout/route.def
+eco: $(PARTITION)/layout/eco.def
 final: $(PARTITION)/final/final.def $(PARTITION)/final/final.gds
 $(PARTITION)/layout/cts.sha256: $(PARTITION)/layout/place.def $(PARTITION_SDC) $(PARTITION_FLOW) \
   $(addprefix flow/lane_partition/,cts.tcl sram_clock.tcl reports.tcl) FORCE
@@ -108,7 +109,12 @@ $(PARTITION)/layout/route.sha256: $(PARTITION)/layout/cts.def $(PARTITION_SDC) $
 	$(hash_inputs)
 $(PARTITION)/layout/route.def: $(PARTITION)/layout/route.sha256
 	$(LAYOUT_ENV) $(call layout,flow/lane_partition/route.tcl,$(@D)/route.log)
-$(PARTITION)/final/inputs.sha256: $(PARTITION)/layout/route.def $(PARTITION_SDC) $(PARTITION_FLOW) \
+$(PARTITION)/layout/eco.sha256: $(PARTITION)/layout/route.def $(PARTITION_SDC) $(PARTITION_FLOW) \
+  flow/lane_partition/eco.tcl flow/lane_partition/reports.tcl $(ROUTED_REPAIR) FORCE
+	$(hash_inputs)
+$(PARTITION)/layout/eco.def: $(PARTITION)/layout/eco.sha256
+	$(LAYOUT_ENV) $(call layout,flow/lane_partition/eco.tcl,$(@D)/eco.log)
+$(PARTITION)/final/inputs.sha256: $(PARTITION)/layout/eco.def $(PARTITION_SDC) $(PARTITION_FLOW) \
   flow/lane_partition/final.tcl flow/lane_partition/reports.tcl FORCE
 	$(hash_inputs)
 $(PARTITION)/final/final.def: $(PARTITION)/final/inputs.sha256
@@ -129,8 +135,8 @@ views: $(PARTITION)/views/lane_partition.lef $(foreach corner,slow typ fast,$(PA
 $(PARTITION)/views/lane_partition.lef: $(PARTITION)/final/final.def
 	@mkdir -p $(@D)
 	cp $(PARTITION)/final/lane_partition.lef $@
-$(PARTITION)/views/lane_partition_%.lib: $(PARTITION)/final/final.def $(PARTITION)/views/view.sdc flow/lane_partition/view.tcl
-	VIEW_DB=$(PARTITION)/final/final.odb VIEW_SPEF=$(PARTITION)/final/final.spef VIEW_SDC=$(PARTITION)/views/view.sdc VIEW=$@ CORNER=$* \
+$(PARTITION)/views/lane_partition_%.lib: $(PARTITION)/final/final.def $(PARTITION)/final/lane_partition_%.spef $(PARTITION)/views/view.sdc flow/lane_partition/view.tcl
+	VIEW_DB=$(PARTITION)/final/final.odb VIEW_SPEF=$(PARTITION)/final/lane_partition_$*.spef VIEW_SDC=$(PARTITION)/views/view.sdc VIEW=$@ CORNER=$* \
 	  CELL_CORNER=$(CELL_CORNER_$*) SRAM_CORNER=$(SRAM_CORNER_$*) $(call layout,flow/lane_partition/view.tcl,$(@D)/view_$*.log)
 
 # pictures of the placed and the routed partition
@@ -312,14 +318,17 @@ FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(
 flat-timing: $(addprefix $(FLAT)/,$(addsuffix .log,$(FLAT_RUNS)))
 	@cat $^ | grep -E '^(PASS|FAIL) ' | tee $(FLAT)/summary.txt
 	@! grep -q '^FAIL' $(FLAT)/summary.txt
-$(FLAT)/%.log: $(FLAT_TOP_NETLIST) build/meltwater/final/final.spef $(PARTITION)/final/final.v $(PARTITION)/final/final.spef \
+# cells timed with the flow platform's copy of the kit's Liberty, as sign-off
+# times them (the partition's timing view says why)
+$(FLAT)/%.log: $(FLAT_TOP_NETLIST) $(PARTITION)/final/final.v \
+  $(foreach corner,slow typ fast,build/meltwater/final/meltwater_$(corner).spef $(PARTITION)/final/lane_partition_$(corner).spef) \
   scripts/flat_timing.tcl constraints/meltwater_func.sdc constraints/meltwater_shift.sdc
 	@mkdir -p $(@D)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	MODE=$$mode CORNER=$$corner CELL_LIB=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(word 2,$(subst _, ,$*))).lib \
+	MODE=$$mode CORNER=$$corner CELL_LIB=$(PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_$(word 2,$(subst _, ,$*))).lib \
 	  SRAM_LIB=$(KIT)/sg13g2_sram/lib/$(SRAM)_$(SRAM_CORNER_$(word 2,$(subst _, ,$*))).lib \
-	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=build/meltwater/final/final.spef \
-	  PARTITION_NETLIST=$(PARTITION)/final/final.v PARTITION_SPEF=$(PARTITION)/final/final.spef REPORTS=$(@D)/reports \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=build/meltwater/final/meltwater_$$corner.spef \
+	  PARTITION_NETLIST=$(PARTITION)/final/final.v PARTITION_SPEF=$(PARTITION)/final/lane_partition_$$corner.spef REPORTS=$(@D)/reports \
 	  sta -exit scripts/flat_timing.tcl > $@.new 2>&1 || true
 	@grep -qE '^(PASS|FAIL) $*:' $@.new || { tail -5 $@.new; echo "FAIL $*: no result"; exit 1; }
 	@mv $@.new $@
@@ -409,3 +418,5 @@ signoff-sims:
 	$(MAKE) scan-shift-faults $(SIGNOFF_TOP_NETLISTS)
 	$(MAKE) reset-x-faults $(SIGNOFF_NETLISTS)
 	$(MAKE) reset-x-faults $(SIGNOFF_TOP_NETLISTS)
+include flow/maps.mk
+include flow/handoff.mk

@@ -16,7 +16,7 @@ TOP_LAYOUT_ENV = RESULTS=$(TOP)/layout NETLIST=$(TOP)/synth/netlist.v SDC=$(TOP_
 TOP_RUN ?=
 MELTWATER_EARLY_INPUT := $(TOP)/layout/place.def
 
-.PHONY: top-abstract top-synth top-floorplan top-scan top-grid top-place top-image top-cts top-route top-final top-gds top-views
+.PHONY: top-abstract top-synth top-floorplan top-scan top-grid top-place top-image top-cts top-route top-eco top-final top-gds top-views
 
 top-abstract: $(TOP)/abstract/lane_partition.lef
 top-synth: $(TOP)/synth/netlist.v
@@ -27,6 +27,7 @@ top-place: $(TOP)/layout/place.def
 top-image: $(TOP)/layout/place.png
 top-cts: $(TOP)/layout/cts.def
 top-route: $(TOP)/layout/route.def
+top-eco: $(TOP)/layout/eco.def
 top-final: $(TOP)/final/final.def
 top-gds: $(TOP)/final/final.gds
 top-views: $(TOP)/views/meltwater.lef $(foreach corner,slow typ fast,$(TOP)/views/meltwater_$(corner).lib)
@@ -80,7 +81,7 @@ $(TOP)/layout/cts.def: $(TOP)/layout/cts.sha256
 	$(TOP_LAYOUT_ENV) PARTITION_CLOCK_LATENCY=$(TOP_PARTITION_LATENCY) $(TOP_RUN) \
 	  $(call layout,flow/meltwater/cts.tcl,$(@D)/cts.log)
 .PRECIOUS: $(TOP)/layout/%_shift.sha256 $(TOP)/layout/%_shift.def
-$(TOP)/layout/%_shift.sha256: $(TOP)/layout/%.def $(TOP_COMMON) constraints/meltwater_shift.sdc flow/meltwater/shift_hold.tcl FORCE
+$(TOP)/layout/%_shift.sha256: $(TOP)/layout/%.def $(TOP_COMMON) constraints/meltwater_shift.sdc flow/meltwater/shift_hold.tcl $(ROUTED_REPAIR) FORCE
 	$(hash_inputs)
 $(TOP)/layout/%_shift.def: $(TOP)/layout/%_shift.sha256
 	$(TOP_LAYOUT_ENV) SDC=constraints/meltwater_shift.sdc STAGE=$* $(TOP_RUN) \
@@ -89,7 +90,11 @@ $(TOP)/layout/route.sha256: $(TOP)/layout/cts_shift.def $(TOP_COMMON) flow/meltw
 	$(hash_inputs)
 $(TOP)/layout/route.def: $(TOP)/layout/route.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/route.tcl,$(@D)/route.log)
-$(TOP)/final/inputs.sha256: $(TOP)/layout/route_shift.def $(TOP_COMMON) flow/meltwater/final.tcl FORCE
+$(TOP)/layout/eco.sha256: $(TOP)/layout/route.def $(TOP_COMMON) flow/meltwater/eco.tcl $(ROUTED_REPAIR) FORCE
+	$(hash_inputs)
+$(TOP)/layout/eco.def: $(TOP)/layout/eco.sha256
+	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/eco.tcl,$(@D)/eco.log)
+$(TOP)/final/inputs.sha256: $(TOP)/layout/eco_shift.def $(TOP_COMMON) flow/meltwater/final.tcl FORCE
 	$(hash_inputs)
 $(TOP)/final/final.def: $(TOP)/final/inputs.sha256
 	$(TOP_LAYOUT_ENV) FINAL=$(@D) $(TOP_RUN) $(call layout,flow/meltwater/final.tcl,$(@D)/final.log)
@@ -107,8 +112,8 @@ $(TOP)/views/meltwater.lef: $(TOP)/final/final.def flow/meltwater/abstract.tcl
 $(TOP)/views/view.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-$(TOP)/views/meltwater_%.lib: $(TOP)/final/final.def $(TOP)/views/view.sdc flow/meltwater/view.tcl
-	VIEW_DB=$(TOP)/final/final.odb VIEW_SPEF=$(TOP)/final/final.spef VIEW_SDC=$(TOP)/views/view.sdc VIEW=$@ CORNER=$* \
+$(TOP)/views/meltwater_%.lib: $(TOP)/final/final.def $(TOP)/final/meltwater_%.spef $(TOP)/views/view.sdc flow/meltwater/view.tcl
+	VIEW_DB=$(TOP)/final/final.odb VIEW_SPEF=$(TOP)/final/meltwater_$*.spef VIEW_SDC=$(TOP)/views/view.sdc VIEW=$@ CORNER=$* \
 	  CELL_CORNER=$(CELL_CORNER_$*) PARTITION_VIEW=build/lane_partition/views/lane_partition_$*.lib \
 	  $(call layout,flow/meltwater/view.tcl,$(@D)/view_$*.log)
 

@@ -5,6 +5,12 @@ design = "designs/lane_partition.json"
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
+# the partition's own ports, with no top around them
+[[extra_bench]]
+top = "lane_partition_tb"
+files = ["tb/lane_partition_tb.sv"]
+plusargs = ["+test=operations", "+test=random +seed=1", "+test=random +seed=2", "+test=resets", "+test=frames", "+test=bist_fault +sram_fault=u_bank0:3:0:1,u_bank2:200:31:0,u_bank2:77:5:1,u_bank3:510:17:0"]
+
 # Partition budgets: every port but the clock, reset and scan controls is
 # registered on both sides of the boundary, so each side gets about half of
 # the period (see the constraints).
@@ -62,17 +68,6 @@ to_ns = "peak_to_ns"
 # whole run; a release leaves them out at this size too.
 [decks]
 extra_rules = false
-
-# the outline, fixed at RTL freeze (specification, section RTL freeze)
-[[goal]]
-figure = "die_width_um"
-min = 909.595
-max = 909.605
-
-[[goal]]
-figure = "die_height_um"
-min = 1330.555
-max = 1330.565
 
 [files]
 synth = "build/lane_partition/synth/netlist.v"

@@ -1,7 +1,8 @@
 set ::clock_tree_built 1
-set start route
+set start eco
 source flow/common/setup.tcl
 source $platform/setRC.tcl
+source flow/common/cut_resistance.tcl
 set_propagated_clock [all_clocks]
 
 # the router's patches are lost at extraction, so the layout is written first

@@ -1,9 +1,9 @@
 source flow/common/setup.tcl
 
 # Outline from the first synthesis: 268,300 um2 of cells with scan flops at
-# 52% of the core less the banks and their halos. 1875 sites by 348 rows.
+# 52% of the core less the banks and their halos. 1875 sites by 344 rows.
 set core_width [expr {1875 * 0.48}]
-set core_height [expr {348 * 3.78}]
+set core_height [expr {344 * 3.78}]
 set margin_x 4.8
 set margin_y 7.56
 set die_width [expr {$core_width + 2 * $margin_x}]

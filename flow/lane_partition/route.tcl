@@ -33,11 +33,6 @@ global_connect
 
 detailed_route -output_drc $results/reports/route_drc.rpt -droute_end_iter 64
 
-# Repair on the extracted wires, with scan_en free: two of its routed nets
-# were over their load limit in scan shift (369 fF on a 300 fF buffer).
-unset_case_analysis [get_ports scan_en]
-repair_routed_timing -setup_margin 0.0 -hold_margin 0.05 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-set_case_analysis 0 [get_ports scan_en]
 check_antennas
 
 write_db $results/route.odb

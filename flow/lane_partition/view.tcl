@@ -5,9 +5,13 @@ set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
-# a view written with several corners loaded takes the slow clock-to-output at
-# every corner, which would hide hold misses at the top
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$::env(CELL_CORNER).lib
+# A view written with several corners loaded takes the slow clock-to-output at
+# every corner, which would hide hold misses at the top. The cells' timing is
+# the flow platform's copy of the kit's Liberty (revision 0.1.3), which sign-off
+# times the partition with; the kit's revision 0.1.4 read the table gate's
+# enable 0.27 ns slower, and a view from it bound the top's clock period to
+# 8.58 ns where the partition signs off at 8.51.
+read_liberty $platform/lib/sg13g2_stdcell_$::env(CELL_CORNER).lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_$::env(SRAM_CORNER).lib
 read_db $::env(VIEW_DB)
 

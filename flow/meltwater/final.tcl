@@ -2,7 +2,8 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/load.tcl
 set ::clock_tree_built 1
-load_stage route_shift
+load_stage eco_shift
+source flow/common/cut_resistance.tcl
 set_propagated_clock [all_clocks]
 
 # the router's patches are lost at extraction, so the layout is written first

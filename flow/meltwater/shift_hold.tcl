@@ -14,8 +14,8 @@ if {$::env(STAGE) eq "cts"} {
   detailed_placement -max_displacement $max_displacement
   check_placement
 } else {
-  repair_routed_timing -skip_design -setup_margin 0.0 -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  source $::env(ROUTED_REPAIR)
+  repair_on_extracted_wires 0.0 0.05 -skip_design
 }
 report_worst_slack -min
 save_stage $::env(STAGE)_shift
