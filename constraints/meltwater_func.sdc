@@ -51,8 +51,8 @@ set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 # rising edge, so its budget counts from the rising edge like tms and tdi.
 set_input_delay {*}$test -max 16.0 [get_ports {tms tdi}]
 set_input_delay {*}$test -min 0.0 [get_ports {tms tdi}]
-set_output_delay {*}$test -max 16.0 [get_ports tdo]
-set_output_delay {*}$test -min 0.0 [get_ports tdo]
+set_output_delay {*}$test -max 16.0 [get_ports {tdo tdo_en}]
+set_output_delay {*}$test -min 0.0 [get_ports {tdo tdo_en}]
 
 # scan ports
 # Chains 0 to 16 hold core registers and chain 17 the fabric registers, which
@@ -92,10 +92,16 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n trst_n}]
 # acknowledge through a two-flop synchronizer, with the data it qualifies held
 # until the other side answers, so each path is bounded by the faster clock's
 # period to keep the held bits within one sampling edge, and hold is not
-# checked across.
+# checked across. The boundary-scan cells meet the core and fabric pins the
+# same way: the tester holds the pins and the core still while it captures or
+# drives them, so the faster period bounds those paths too.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay 15.15 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks tck]
+set_max_delay 15.15 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {fabric_clk tck}]
 set_false_path -hold -from [get_clocks {fabric_clk tck}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks fabric_clk]

@@ -38,8 +38,8 @@ set_output_delay {*}$test -min 0.0 [get_ports scan_out*]
 # TAP
 set_input_delay {*}$test -max 16.0 [get_ports {tms tdi}]
 set_input_delay {*}$test -min 0.0 [get_ports {tms tdi}]
-set_output_delay {*}$test -max 16.0 [get_ports tdo]
-set_output_delay {*}$test -min 0.0 [get_ports tdo]
+set_output_delay {*}$test -max 16.0 [get_ports {tdo tdo_en}]
+set_output_delay {*}$test -min 0.0 [get_ports {tdo tdo_en}]
 
 # functional ports
 # These keep their functional drivers and readers while the chains shift.

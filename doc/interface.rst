@@ -181,6 +181,12 @@ Ports of ``meltwater``
      - ``tck`` falling
      - TAP data out, 0 outside Shift-IR and Shift-DR
      - low
+   * - ``tdo_en``
+     - out
+     - 1
+     - ``tck`` falling
+     - ``tdo`` enable, 1 only in Shift-IR and Shift-DR
+     - low
    * - ``scan_mode``
      - in
      - 1
@@ -521,9 +527,10 @@ The TAP follows the IEEE 1149.1 state machine and instruction rules. The
 instruction register is 4 bits, Capture-IR loads 4'b0001, and Test-Logic-Reset
 selects IDCODE. Data registers shift from ``tdi`` toward bit 0, and ``tdo``
 gives bit 0 of the selected register, changing on the falling edge of
-``tck``. The block has no boundary-scan register, so EXTEST and
-SAMPLE/PRELOAD are not provided, and their codes select BYPASS as every
-unused code does.
+``tck``. ``tdo_en`` changes on the same falling edge: it is 1 from the
+falling edge in Shift-IR or Shift-DR until the falling edge in the next
+state, and 0 in every other state, so that the chip can join ``tdo`` to a
+shared line. ``tdo`` is 0 whenever ``tdo_en`` is 0.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -533,11 +540,21 @@ unused code does.
      - Length
      - Capture-DR loads
      - Update-DR
+   * - 4'b0000
+     - EXTEST (boundary scan)
+     - 290
+     - every cell's parallel input (see Boundary scan)
+     - output cells' update stages; pins driven from them
    * - 4'b0001
      - IDCODE
      - 32
      - 32'h0000_1001
      - none
+   * - 4'b0010
+     - SAMPLE/PRELOAD (boundary scan)
+     - 290
+     - every cell's parallel input
+     - output cells' update stages; pins stay functional
    * - 4'b1000
      - BIST_START
      - 1
@@ -564,6 +581,102 @@ done = 1 and busy = 0 that follows the BIST's end.
 A BIST start from the TAP is a request and acknowledge across to the core.
 Further Update-DRs with bit 0 = 1 before it is acknowledged (about four
 ``tck`` cycles) are merged into it.
+
+
+Boundary scan
+~~~~~~~~~~~~~
+
+The boundary-scan register has one cell for each functional pin: the lanes,
+the readout port, AHB-Lite and ``irq``. Clocks, resets, the TAP's own pins and
+the scan pins have none. Cell 0 is next to ``tdo`` and is shifted out first,
+and ``tdi`` enters at cell 289. The register follows the pins: north to south
+along the west edge, then west to east along the south edge.
+
+.. list-table:: Boundary-scan register
+   :header-rows: 1
+
+   * - Cells
+     - Pins, in cell order
+     - Kind
+   * - 0
+     - ``irq``
+     - output
+   * - 1 to 32
+     - ``ahb_hrdata[31]`` down to ``ahb_hrdata[0]``
+     - output
+   * - 33
+     - ``ahb_hresp``
+     - output
+   * - 34
+     - ``ahb_hreadyout``
+     - output
+   * - 35
+     - ``ahb_hready``
+     - input
+   * - 36 to 67
+     - ``ahb_hwdata[31]`` down to ``ahb_hwdata[0]``
+     - input
+   * - 68 to 70
+     - ``ahb_hsize[2]`` down to ``ahb_hsize[0]``
+     - input
+   * - 71
+     - ``ahb_hwrite``
+     - input
+   * - 72, 73
+     - ``ahb_htrans[1]``, ``ahb_htrans[0]``
+     - input
+   * - 74 to 85
+     - ``ahb_haddr[11]`` down to ``ahb_haddr[0]``
+     - input
+   * - 86
+     - ``ahb_hsel``
+     - input
+   * - 87 + 34q (q = 0, 1 for lanes 0 and 1)
+     - ``laneq_valid``
+     - input
+   * - 88 + 34q
+     - ``laneq_ready``
+     - output
+   * - 89 + 34q to 120 + 34q
+     - ``laneq_data[0]`` to ``laneq_data[31]``
+     - input
+   * - 155
+     - ``readout_valid``
+     - output
+   * - 156
+     - ``readout_last``
+     - output
+   * - 157
+     - ``readout_ready``
+     - input
+   * - 158 to 221
+     - ``readout_data[0]`` to ``readout_data[63]``
+     - output
+   * - 222 + 34(q - 2) (q = 2, 3 for lanes 2 and 3)
+     - ``laneq_valid``
+     - input
+   * - 223 + 34(q - 2)
+     - ``laneq_ready``
+     - output
+   * - 224 + 34(q - 2) to 255 + 34(q - 2)
+     - ``laneq_data[0]`` to ``laneq_data[31]``
+     - input
+
+An input cell is observe-only: in Capture-DR it loads the pin, and the core
+always sees the pin. An output cell sits between the output register and the
+pin. In Capture-DR it loads the value that the core drives toward the pin, and
+it has an update stage that loads the cell's shift stage on the falling edge
+of ``tck`` in Update-DR under EXTEST or SAMPLE/PRELOAD. While EXTEST is the
+current instruction the pin is driven from the update stage; under every
+other instruction the pin is the core's, so SAMPLE/PRELOAD, BYPASS, IDCODE and
+the BIST instructions never disturb traffic. ``trst_n`` and Test-Logic-Reset
+clear the update stages, and Test-Logic-Reset selects IDCODE, which gives the
+pins back to the core. The boundary-scan cells are test logic of the TAP and
+are not on the scan chains.
+
+EXTEST drives the block's outputs only. The core keeps running from its own
+clocks, so a test of the interconnect to the hub is made with the core in
+reset or idle.
 
 
 Operations

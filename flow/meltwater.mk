@@ -16,7 +16,7 @@ TOP_LAYOUT_ENV = RESULTS=$(TOP)/layout NETLIST=$(TOP)/synth/netlist.v SDC=$(TOP_
 TOP_RUN ?=
 MELTWATER_EARLY_INPUT := $(TOP)/layout/place.def
 
-.PHONY: top-abstract top-synth top-floorplan top-scan top-grid top-place top-image top-cts top-route top-eco top-final top-gds top-views
+.PHONY: top-abstract top-synth top-floorplan top-scan top-grid top-place top-image top-picture top-cts top-route top-eco top-final top-gds top-views
 
 top-abstract: $(TOP)/abstract/lane_partition.lef
 top-synth: $(TOP)/synth/netlist.v
@@ -122,3 +122,10 @@ top-image: $(TOP)/final/final.png
 $(TOP)/layout/place.png $(TOP)/final/final.png: $(TOP)/%.png: $(TOP)/%.def flow/meltwater/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ PARTITION_LEF=$(TOP_PARTITION_LEF) \
 	  openroad -no_init -exit flow/meltwater/image.tcl > $(@D)/image.log 2>&1
+
+# the README's picture of the whole routed block, drawn from its GDS with the
+# kit's layer table
+top-picture: runs/meltwater_block.png
+runs/meltwater_block.png: $(TOP)/final/final.gds flow/common/picture.py
+	klayout -zz -r flow/common/picture.py -rd gds=$< -rd image=$@ -rd width=900 -rd height=360 \
+	  -rd layer_properties=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp

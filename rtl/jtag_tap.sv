@@ -6,6 +6,14 @@ module jtag_tap
   input  logic                        tms,
   input  logic                        tdi,
   output logic                        tdo,
+  output logic                        tdo_en,
+
+  output logic                        boundary_capture,
+  output logic                        boundary_shift,
+  output logic                        boundary_update,
+  output logic                        boundary_clear,
+  output logic                        boundary_extest,
+  input  logic                        boundary_tdo,
 
   output logic                        bist_request,
   input  logic                        bist_acknowledge,
@@ -33,7 +41,9 @@ module jtag_tap
     UPDATE_IR
   } tap_state_t;
 
+  localparam logic [3:0] IR_EXTEST = 4'b0000;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_SAMPLE_PRELOAD = 4'b0010;
   localparam logic [3:0] IR_BIST_START = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [31:0] IDCODE_VALUE = 32'h0000_1001;
@@ -49,6 +59,7 @@ module jtag_tap
   logic                        busy_sync;
   logic                        done_sync;
   logic [PARTITIONS*BANKS-1:0] fail_sync;
+  logic                        boundary_select;
 
   // state machine
   always_comb begin
@@ -127,16 +138,46 @@ module jtag_tap
     end
   end
 
+  // EXTEST has a flop of its own, so that the pins' select never glitches. It changes on the
+  // falling edge in Update-IR and in Test-Logic-Reset, with the update stages, as IEEE 1149.1
+  // latches an instruction
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      boundary_extest <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      boundary_extest <= 1'b0;
+    end else if (state == UPDATE_IR) begin
+      boundary_extest <= (instruction_shift == IR_EXTEST);
+    end
+  end
+
+  // boundary-scan control
+  assign boundary_select = (instruction == IR_EXTEST) || (instruction == IR_SAMPLE_PRELOAD);
+  assign boundary_capture = (state == CAPTURE_DR) && boundary_select;
+  assign boundary_shift = (state == SHIFT_DR) && boundary_select;
+  assign boundary_update = (state == UPDATE_DR) && boundary_select;
+  assign boundary_clear = (state == TEST_LOGIC_RESET);
+
   // test data out on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
       tdo <= instruction_shift[0];
+    end else if (state == SHIFT_DR && boundary_select) begin
+      tdo <= boundary_tdo;
     end else if (state == SHIFT_DR) begin
       tdo <= data_shift[0];
     end else begin
       tdo <= 1'b0;
+    end
+  end
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_en <= 1'b0;
+    end else begin
+      tdo_en <= (state == SHIFT_IR) || (state == SHIFT_DR);
     end
   end
 

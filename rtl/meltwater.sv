@@ -41,6 +41,7 @@ module meltwater
   input  logic                   tdi,
   input  logic                   trst_n,
   output logic                   tdo,
+  output logic                   tdo_en,
 
   input  logic                   scan_mode,
   input  logic                   scan_en,
@@ -56,6 +57,7 @@ module meltwater
   logic [PARTITIONS-1:0][LANE_BITS-1:0]    laneq_data;
   logic [PARTITIONS-1:0]                   laneq_valid;
   logic [PARTITIONS-1:0]                   laneq_ready;
+  logic [PARTITIONS-1:0]                   laneq_ready_core;
   logic [PARTITIONS-1:0][LANE_BITS-1:0]    lane_data;
   logic [PARTITIONS-1:0]                   lane_valid;
   logic [PARTITIONS-1:0]                   lane_credit;
@@ -65,6 +67,9 @@ module meltwater
   logic [PARTITIONS-1:0]                   partition_readout_last;
   logic [PARTITIONS-1:0]                   partition_readout_ready;
   logic                                    frame_sent;
+  logic [READOUT_BITS-1:0]                 readout_data_core;
+  logic                                    readout_valid_core;
+  logic                                    readout_last_core;
 
   logic [PARTITIONS-1:0]                   cmd_valid;
   logic [PARTITIONS-1:0][2:0]              cmd_op;
@@ -98,6 +103,17 @@ module meltwater
   logic                                    acknowledge;
   logic                                    acknowledge_error;
   logic [31:0]                             read_data;
+  logic                                    ahb_hreadyout_core;
+  logic                                    ahb_hresp_core;
+  logic [31:0]                             ahb_hrdata_core;
+  logic                                    irq_core;
+
+  logic                                    boundary_capture;
+  logic                                    boundary_shift;
+  logic                                    boundary_update;
+  logic                                    boundary_clear;
+  logic                                    boundary_extest;
+  logic                                    boundary_tdo;
 
   // clocks and resets
   clock_mux u_core_clock_mux (
@@ -145,7 +161,7 @@ module meltwater
       .reset_n(core_reset_n),
       .laneq_data(laneq_data[q]),
       .laneq_valid(laneq_valid[q]),
-      .laneq_ready(laneq_ready[q]),
+      .laneq_ready(laneq_ready_core[q]),
       .lane_data(lane_data[q]),
       .lane_valid(lane_valid[q]),
       .lane_credit(lane_credit[q])
@@ -265,9 +281,9 @@ module meltwater
     .partition_valid(partition_readout_valid),
     .partition_last(partition_readout_last),
     .partition_ready(partition_readout_ready),
-    .readout_data(readout_data),
-    .readout_valid(readout_valid),
-    .readout_last(readout_last),
+    .readout_data(readout_data_core),
+    .readout_valid(readout_valid_core),
+    .readout_last(readout_last_core),
     .readout_ready(readout_ready),
     .frame_sent(frame_sent)
   );
@@ -333,10 +349,10 @@ module meltwater
     .ahb_hsize(ahb_hsize),
     .ahb_hwdata(ahb_hwdata),
     .ahb_hready(ahb_hready),
-    .ahb_hreadyout(ahb_hreadyout),
-    .ahb_hresp(ahb_hresp),
-    .ahb_hrdata(ahb_hrdata),
-    .irq(irq),
+    .ahb_hreadyout(ahb_hreadyout_core),
+    .ahb_hresp(ahb_hresp_core),
+    .ahb_hrdata(ahb_hrdata_core),
+    .irq(irq_core),
     .core_reset_n(core_reset_n),
     .request(request),
     .request_index(request_index),
@@ -358,11 +374,57 @@ module meltwater
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
+    .tdo_en(tdo_en),
+    .boundary_capture(boundary_capture),
+    .boundary_shift(boundary_shift),
+    .boundary_update(boundary_update),
+    .boundary_clear(boundary_clear),
+    .boundary_extest(boundary_extest),
+    .boundary_tdo(boundary_tdo),
     .bist_request(tap_request),
     .bist_acknowledge(tap_acknowledge),
     .status_busy(busy),
     .status_done(bist_done),
     .status_fail(status_bist_fail)
+  );
+
+  // boundary scan, whose input cells only tap the pins
+  boundary_scan_register u_boundary_scan (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tdi(tdi),
+    .tdo(boundary_tdo),
+    .capture(boundary_capture),
+    .shift(boundary_shift),
+    .update(boundary_update),
+    .clear(boundary_clear),
+    .extest(boundary_extest),
+    .laneq_data(laneq_data),
+    .laneq_valid(laneq_valid),
+    .laneq_ready_core(laneq_ready_core),
+    .laneq_ready(laneq_ready),
+    .readout_data_core(readout_data_core),
+    .readout_valid_core(readout_valid_core),
+    .readout_last_core(readout_last_core),
+    .readout_data(readout_data),
+    .readout_valid(readout_valid),
+    .readout_last(readout_last),
+    .readout_ready(readout_ready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout_core(ahb_hreadyout_core),
+    .ahb_hresp_core(ahb_hresp_core),
+    .ahb_hrdata_core(ahb_hrdata_core),
+    .irq_core(irq_core),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .irq(irq)
   );
 
 endmodule

@@ -1,4 +1,9 @@
 include = "signoff/meltwater.limits.toml"
+
+# The whole DRC, the kit's latch-up rules included, took 23 minutes on a loaded
+# machine (runs/top_latchup.rst), inside the 180 minutes of the command's own
+# time-out for this die.
+patience = 1
 design = "designs/meltwater.json"
 
 # the routed partition's views; continuous integration gives the early ones
@@ -8,7 +13,7 @@ abstract = "build/lane_partition/views/lane_partition.lef"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+model = ["tb/bank_write_log_pkg.sv", "tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "lane_partition"
@@ -34,6 +39,10 @@ input_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "tdo"
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "tdo_en"
 output_ns = [0.0, 16.0]
 
 [[timing.port]]
@@ -104,6 +113,21 @@ from = ["u_frame_sequencer.cause"]
 to = ["u_ahb_slave.*"]
 reason = "the sequencer holds the interrupt causes from raising cause_request until cause_acknowledge returns; the AHB slave takes them only after the synchronized request"
 
+# boundary scan, in the functional mode; in scan shift tck clocks every register
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["lane*_data", "lane*_valid", "readout_ready", "ahb_hsel", "ahb_haddr", "ahb_htrans", "ahb_hwrite", "ahb_hsize", "ahb_hwdata", "ahb_hready", "g_lane[*].u_lane_elastic_buffer.laneq_ready", "u_readout_merge.readout_valid", "u_readout_merge.readout_last", "u_readout_merge.readout_data", "u_ahb_slave.hreadyout_q", "u_ahb_slave.hresp_q", "u_ahb_slave.ahb_hrdata", "u_ahb_slave.irq"]
+to = ["u_boundary_scan.*"]
+reason = "the boundary-scan cells capture the functional pins, and the values that the core drives toward its outputs, on tck in Capture-DR under SAMPLE/PRELOAD or EXTEST; IEEE 1149.1 leaves the sample of a pin that changes at the capture edge undefined, and under EXTEST the tester holds the pins and keeps the core idle"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_boundary_scan.*", "u_jtag_tap.boundary_extest"]
+to = ["lane*_ready", "readout_valid", "readout_last", "readout_data", "ahb_hreadyout", "ahb_hresp", "ahb_hrdata", "irq"]
+reason = "the output pins take the boundary-scan update stages only while EXTEST is the current instruction, which the TAP changes only in Update-IR and Test-Logic-Reset, with the core idle; in functional operation the select stays at the core's side"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -132,12 +156,6 @@ reason = "each partition releases rst_n through its own reset synchronizer, whic
 scheme = "other"
 from = ["trst_n"]
 reason = "trst_n resets the TAP asynchronously and is released without a synchronizer, as IEEE 1149.1 expects, so that the first tck edge after it already moves the TAP"
-
-# unread inputs
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]"]
-reason = "no register has a field in bits 15:6 of a write, and HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike"
 
 # the outline, fixed at RTL freeze (specification, section RTL freeze)
 [[goal]]

@@ -16,7 +16,8 @@ proc mean_register_arrival {clock} {
   foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property [get_property $pin instance] ref_name] ni {sg13g2_sdfrbpq_1 sg13g2_dfrbpq_1}} continue
     if {[lsearch [lmap found [get_property $pin clocks] { get_name $found }] $clock] < 0} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    # a register behind the inverted tck takes its edge from the fall of tck
+    set sum [expr {$sum + min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
     incr count
   }
   expr {$sum / $count}

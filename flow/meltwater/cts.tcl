@@ -33,6 +33,16 @@ foreach mux {u_core_clock_mux.u_cell u_fabric_clock_mux.u_cell} {
 }
 set tree_nets [list [[mux_output u_core_clock_mux.u_cell] getNet] [[mux_output u_fabric_clock_mux.u_cell] getNet] \
   [[$block findBTerm tck] getNet]]
+
+# The boundary-scan update stages, tdo and tdo_en turn on the falling edge of
+# tck, through an inverter that synthesis puts on tck. Left off the list, its
+# output drove 107 clock pins with no tree.
+foreach iterm [$tck_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[$inst findITerm Y] getNet]
+  }
+}
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 -sink_clustering_max_diameter 50 -max_slew 0.2
 estimate_parasitics -placement

@@ -69,10 +69,36 @@ foreach inst $partitions {
 }
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width $row_min_width
 
-# rows above the strip carry rails only; no cell of the top belongs beside a partition
+# Rows only in the strip, since no cell of the top belongs beside a partition.
+# The strip's rows are cut into segments. Abutted cells, fillers included, join
+# their well ties into one polygon the length of the row, and the kit's
+# latch-up rules, which run flat at this level, take time with the square of
+# that length: a quarter of the strip took 7 minutes and the whole strip
+# did not finish in 3 hours (runs/top_latchup.rst).
 set strip_top [expr {$partition_y - $partition_halo}]
-odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] [expr {round($strip_top * $dbu)}] \
-  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+set segment_sites [expr {int(floor($row_segment_length / $site_width))}]
+set gap_sites [expr {int(round($row_segment_gap / $site_width))}]
+set segments 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set sites [$row getSiteCount]
+  odb::dbRow_destroy $row
+  if {[$box yMax] > round($strip_top * $dbu)} continue
+  set start 0
+  set index 0
+  while {$start < $sites} {
+    set count [expr {min($segment_sites, $sites - $start)}]
+    set x [expr {[lindex $origin 0] + $start * [$site_object getWidth]}]
+    odb::dbRow_create $block ${name}_$index $site_object $x [lindex $origin 1] $orient HORIZONTAL $count [$site_object getWidth]
+    incr segments
+    incr index
+    set start [expr {$start + $count + $gap_sites}]
+  }
+}
+puts [format "strip rows: %d segments of at most %.1f um" $segments [expr {$segment_sites * $site_width}]]
 
 set strip_area [expr {($core_right - $core_left) * ($strip_top - $core_bottom)}]
 set cell_area 0.0

@@ -66,7 +66,7 @@ set west_pitch [expr {$west_pin_pitch_tracks * 0.42}]
 set ahb_pins [concat {ahb_hsel} [bus ahb_haddr 12] [bus ahb_htrans 2] {ahb_hwrite} [bus ahb_hsize 3] \
   [bus ahb_hwdata 32] {ahb_hready ahb_hreadyout ahb_hresp} [bus ahb_hrdata 32] {irq}]
 set clock_pins {fabric_clk fabric_rst_n core_clk core_rst_n}
-set test_pins [concat {tck tms tdi trst_n tdo scan_mode scan_en} [bus scan_in 18] [bus scan_out 18]]
+set test_pins [concat {tck tms tdi trst_n tdo tdo_en scan_mode scan_en} [bus scan_in 18] [bus scan_out 18]]
 set west_start [snap [expr {$core_inset + 10.0}] 0.42]
 set end [place_pin_row [concat $ahb_pins $clock_pins $test_pins] $west_pin_layer west $west_start $west_pitch]
 puts [format "west pins at y %.2f .. %.2f" $west_start [expr {$end - $west_pitch}]]

@@ -12,6 +12,8 @@ set edge_margin 20.0
 set core_inset 3.0
 set partition_halo 4.0
 set row_min_width 20.0
+set row_segment_length 475.0
+set row_segment_gap 1.92
 set site CoreSite
 
 # pins
@@ -21,7 +23,7 @@ set south_pin_pitch_tracks 4
 set west_pin_pitch_tracks 3
 
 # scan
-set scan_excluded_patterns {u_jtag_tap.*}
+set scan_excluded_patterns {u_jtag_tap.* u_boundary_scan.*}
 
 # grid
 set rail_width 0.44
