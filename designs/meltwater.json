@@ -21,6 +21,9 @@
     "rtl/register_file.sv",
     "rtl/ahb_slave.sv",
     "rtl/jtag_tap.sv",
+    "rtl/boundary_scan_input_cell.sv",
+    "rtl/boundary_scan_output_cell.sv",
+    "rtl/boundary_scan_register.sv",
     "rtl/meltwater.sv"
   ],
   "inc": [],
@@ -61,6 +64,8 @@
   "bench": {
     "top": "meltwater_tb",
     "files": [
+      "tb/bank_write_log_pkg.sv",
+      "tb/hit_latency_monitor.sv",
       "tb/meltwater_tb.sv"
     ],
     "inc": [],
@@ -77,7 +82,7 @@
       "+test=saturate",
       "+test=ahb",
       "+test=resets",
-      "+test=tap",
+      "+test=tap,tap_states,sample_preload,extest,sample_traffic",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_partition0.u_bank1:341:5:1,u_partition1.u_bank2:170:30:0,u_partition2.u_bank3:300:2:0,u_partition2.u_bank3:77:17:1,u_partition3.u_bank0:438:0:0,u_partition3.u_bank2:511:31:1",
       "+test=scan"

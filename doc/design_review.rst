@@ -5,8 +5,9 @@ The specification of Meltwater-SFE was reviewed before design work by working
 concrete cases through it: sizes against the floorplan, timing budgets across
 the boundary and the corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R9 come from that review, rows C1 to C4 from a second
-review of the revised specification, and rows W1 to W3 from weaknesses found
-by reasoning while the Interface was written. A row whose covering run does
+review of the revised specification, rows W1 to W3 from weaknesses found
+by reasoning while the Interface was written, and rows F1 to F6 from a review
+of the first full pass to GDS. A row whose covering run does
 not exist yet says that it is open. Whether a run passes is shown by the
 sign-off report of its level.
 
@@ -214,3 +215,54 @@ sign-off report of its level.
        bounds the drop at two cycles, and the throughput goal is met.
      - ``test=format`` (the burst, with the drop checked against two
        cycles), ``test=random`` (``FIGURE full_rate_words_per_kcycle``)
+   * - F1
+     - The top's DRC ended at sign-off's time-out in the kit's latch-up rules,
+       and the records read the 180 minutes as "patience 3", which no run set.
+       Run alone, that part spent its time on the strip's well ties: each
+       filled row of 3.8 mm merged into one tie of 28,340 points, and the
+       time grew 5.4 times when the rows doubled in length.
+     - blocks sign-off
+     - The top has rows only in the strip, in segments of at most 474.7 um,
+       and none beside the partitions. The texts were corrected.
+     - run ``top-drc-segmented`` (DRC clean in 23 minutes), runs/top_latchup.rst
+   * - F2
+     - The specification starts the partitions at 52%, 344 rows, but the
+       outline kept 348 rows (50.5%) for setup margin.
+     - floorplan requirement missed
+     - The partition is built at 344 rows (909.6 x 1,315.44 um) and the
+       locked die-area goals hold both outlines. The worst path, the parser's
+       table gate enable, signs off at +0.217 ns. An ECO stage on each level's
+       routed database repairs the last setup, hold, slew and load misses.
+     - run ``partition-344-2``, runs/outline_trial.rst, sign-off goals
+   * - F3
+     - The TAP had no boundary-scan register, EXTEST and SAMPLE/PRELOAD fell
+       to BYPASS, and ``tdo`` had no enable, so the chip could not chain it
+       or test the interconnect to the hub.
+     - function missing
+     - A 290-cell boundary-scan register over the functional pins, EXTEST and
+       SAMPLE/PRELOAD, and ``tdo_en`` (Interface, section TAP), an RTL change
+       after the freeze.
+     - ``test=tap,tap_states,sample_preload,extest,sample_traffic`` on the RTL
+       and the final netlist (sign-off bench and gatesim)
+   * - F4
+     - Mutant survivors rested on arguments, and two at the partition's own
+       ports survived only because the top hid them.
+     - verification gap
+     - A testbench at the partition's own ports, and each other survivor
+       killed by a test or proved equal by the equivalence checker.
+     - sign-off mutants at both levels, runs/mutant_survivors.rst
+   * - F5
+     - The 18-cycle landing was measured on each run's last hit-carrying word
+       only, from the run-done interrupt, up to 2 cycles high.
+     - requirement checked in part
+     - A bench monitor matches every hit to the bank write that lands it and
+       asserts the bound for every conflict-free hit.
+     - ``test=latency``, ``workload``, ``random`` on the RTL and the final
+       netlist (``FIGURE landing_every_hit_worst_cycles``)
+   * - F6
+     - The specification's grid table gave the partition Metal5 straps over
+       its cells, which the layout does not have.
+     - document wrong
+     - The specification states the grid as built, with its reason and the IR
+       and current-density figures that support it.
+     - Specification, section Power grid and IR drop

@@ -228,6 +228,63 @@ it. The testbench reports the worst landing latency of such traffic as a
 figure, ``FIGURE dense_back_to_back_landing_cycles`` of the ``test=latency``
 run (to be measured).
 
+The testbench checks the bound for every hit of the ``test=latency``,
+``test=workload`` and ``test=random`` runs. It decodes each lane's words as
+they cross edge 0 and ties every hit to the write of its address at port B of
+its bank's SRAM, since a bank writes its hits in order and once each. The
+writes come from a log that the SRAM's simulation model keeps while the
+testbench enables it, and each model takes its partition and bank from its own
+instance path. The testbench thus refers to no signal inside the design. A hit
+is timed from the crossing of the word that holds the last bit of its codeword
+to the edge at which port B samples its write. A hit is conflicted when any of
+the following holds, and conflict-free otherwise:
+
+* its word crossed before the run was started and so waited for the run (a
+  readout never overlaps a run, so a word that arrives during a readout is
+  such a word),
+* its word's groups and the groups still to be issued ahead of it at its
+  crossing together exceed 10,
+* the partition stalled on a full bank queue between that crossing and the
+  hit's entry into its bank queue,
+* the hit waited behind another hit in its bank queue.
+
+The groups, stalls and queue waits are taken from a model of the pipeline
+above, which gives every landing of the three runs exactly. Every
+conflict-free hit must land within 18 edges. The worst such landing is
+reported as ``FIGURE landing_every_hit_worst_cycles``, and the worst landing
+of a conflicted hit whose word crossed during its run as ``FIGURE
+landing_every_hit_conflicted_worst_cycles``.
+
+.. list-table:: Landing of every hit (sign-off bench runs)
+   :header-rows: 1
+
+   * - Run
+     - Hits
+     - Conflict-free
+     - Worst conflict-free landing
+     - Worst conflicted landing
+   * - ``test=latency``
+     - 522
+     - 234
+     - 16
+     - 51
+   * - ``test=workload``
+     - 26,226
+     - 26,034
+     - 16
+     - 17
+   * - ``test=random``
+     - 109,096
+     - 8,876
+     - 16
+     - 79
+
+In the sustained workload nearly every word meets the budget with no group to
+spare (A + G = 10), and its hits land at edges 14 to 16, so the estimate of
+about 15 in the table above is one edge short. The six words taken back to
+back at the start of the run exceed the budget by one group and land by edge
+17.
+
 
 Flow control and credits
 ------------------------
@@ -566,20 +623,17 @@ Metal4 and below are blocked, and Metal5 runs east to west.
      - 501,608 + 667,443 over 1,875 sites of 0.48 um (900 um, an SRAM column
        705.5 um wide and a west bus column of about 195 um)
      - 344 rows of 3.78 um, 900.0 x 1,300.3 um, 51.9%
-   * - core as fixed
-     - 348 rows, 900.0 x 1,315.4 um
-     - 50.5%
    * - outline
      - the core with margins of 4.8 um and 7.56 um on the track grids
-     - 909.6 x 1,330.6 um
+     - 909.6 x 1,315.44 um, 1,196,524 um2
 
 Utilization always means standard-cell area over the placeable area (the core
 less the SRAMs with their halos), as measured by the project's own floorplan
-check, which holds it between 50% and 54%. The outline keeps the 348 rows
-that the first synthesis gave. A trial of the 344 rows that 52% asks for
-(run ``outline-344-rows``) routed clean but left the partition 0.08 ns of
-setup slack against 0.32 ns, with the region below bank 0 15 um shorter and
-its routing slower to converge, so the four rows stay.
+check, which holds it between 50% and 54%. The first outline kept the 348
+rows of the first synthesis (50.5%). The partition is now built at the 344
+rows that 52% asks for, and its worst path, the parser's table gate enable in
+the region below bank 0, which is 15 um shorter, signs off with +0.217 ns of
+setup slack (run ``partition-344-2``, runs/outline_trial.rst).
 
 Each bank channel is 80 um, or 60 um and 15 rows of 3.78 um once the halos are
 taken off, which is 38,870 um2 for two banks. The logic of one bank is
@@ -603,19 +657,24 @@ Top
      - 3,798.24 / 2.5
      - 1,519.30 um
    * - strip below the partitions
-     - 1,519.30 - 1,330.56 - 20.16 um north margin
-     - 168.6 um, 609,676 um2 of rows after the core inset and the 4 um
-       partition halo
+     - 1,519.30 - 1,315.44 - 20.16 um north margin
+     - 183.7 um, 667,004 um2 of rows after the core inset and the 4 um
+       partition halo, in segments of at most 474.7 um
    * - top's own cells
-     - the synthesized top with its scan flops, at the floorplan
-     - 66,975 um2, 11.0% of the strip
+     - the synthesized top with its scan flops and boundary-scan register,
+       at the floorplan
+     - 99,952 um2, 15.0% of the strip
    * - die
      - 3,798.24 x 1,519.30 um
      - 5.77 mm2
 
-The top's own logic came out at 3,499 cells against the 12,000 estimated, so
-the strip is sparse. Its height is what the 2.5:1 outline leaves under the
-partitions, and nothing was added to fill it.
+The top's own logic came out at 5,293 cells against the 12,000 estimated
+(3,499 before the boundary-scan register), so the strip is sparse. Its height
+is what the 2.5:1 outline leaves under the partitions, and nothing was added
+to fill it. The top has rows only in the strip, cut into segments of at most
+474.7 um with gaps of four sites, because the kit's latch-up rules, which run
+flat at this level, take time with more than the square of a row's length
+(runs/top_latchup.rst).
 
 The channels between partitions are 40 um, under the 50 um limit, and carry
 the top's TopMetal1 straps and little signal, since every partition port is on
@@ -691,7 +750,7 @@ Power grid and IR drop
      - cell rails
      - cell rails in the strip
    * - Metal5
-     - horizontal straps, also across each SRAM's Metal4 stripes
+     - horizontal straps over each SRAM only, across its Metal4 stripes
      - straps in the strip
    * - TopMetal1
      - upright straps, which are the partition's supply pins
@@ -700,6 +759,19 @@ Power grid and IR drop
      - none
      - horizontal straps over the whole die, joined to the partitions'
        TopMetal1 pins
+
+The partition's grid differs from the plan, which also put Metal5 straps over
+its standard cells. Metal5 runs parallel to the cell rails, so such straps
+would only tie the upright TopMetal1 straps together, which the top's
+TopMetal2 straps already do, and they take signal tracks. When they were
+tried, pdngen could not drop the rails' via stacks through them and left rows
+unjoined (PDN-0179). Every cell rail therefore joins each TopMetal1 strap
+(4 um wide, 52.48 um pitch) through a via stack from Metal1, and Metal5 is
+built only where the SRAMs need it. The grid as built meets both targets by a
+wide margin: the partition's static drop is 0.034% at 1.0 times peak against
+its 0.64% share, and its worst current density is 21.9% of the DC limit at
+1.25 times peak, in a cell's Metal1 supply pin (sign-off run of the partition
+and ``make current-density``, both of the layout at RTL freeze).
 
 Supply comes from the chip grid at six TopMetal2 taps per rail (VDD, VSS): two
 on the north edge and two on each side edge, none on the south edge. The
@@ -878,10 +950,18 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``ab5091e``, with ``DECODE_WIDTH`` = 4, and both
-outlines are fixed at that point: ``lane_partition`` at 909.6 x 1,330.56 um
-and ``meltwater`` at 3,798.24 x 1,519.30 um. A later change to the RTL needs a
+outlines are fixed at that point: ``lane_partition`` at 909.6 x 1,315.44 um
+(344 rows, re-derived from the first outline of 348 rows when the locked
+limits bounded the die area) and ``meltwater`` at 3,798.24 x 1,519.30 um. A later change to the RTL needs a
 reason from a report, a review or a failing test, and is listed with it in the
 README.
+
+One change followed the freeze: the TAP gained the boundary-scan register,
+the EXTEST and SAMPLE/PRELOAD instructions and ``tdo_en`` (Interface, section
+TAP), because without them it was not an IEEE 1149.1 TAP and could not be
+chained with the chip's other TAPs or test the interconnect to the hub
+(Design review, row F3). Only the top's RTL changed; the partition's is as
+frozen.
 
 
 Estimates and their measurements
@@ -896,11 +976,11 @@ Estimates and their measurements
      - Run
    * - partition outline
      - 909.6 x 1,315.4 um at 16,000 cells of 16 um2
-     - 909.6 x 1,330.6 um, 50.5% (section Floorplan)
-     - ``outline-344-rows``, ``make check-floorplan``
+     - 909.6 x 1,315.44 um, 51.9% (section Floorplan)
+     - ``partition-344-2``, ``make check-floorplan``
    * - top strip utilization
      - about 30%
-     - 11.0%
+     - 15.0%
      - the top's floorplan step
    * - peak power and rail current
      - 250 mW, 260 mA at 1.25 x peak

@@ -3,7 +3,7 @@ design = "designs/lane_partition.json"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+model = ["tb/bank_write_log_pkg.sv", "tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 # the partition's own ports, with no top around them
 [[extra_bench]]
