@@ -391,7 +391,10 @@ current-density-faults:
 SIGNOFF_NETLISTS := NETLIST=$(PARTITION)/final/final.v
 SIGNOFF_TOP_NETLISTS := LEVEL=meltwater NETLIST=build/meltwater/final/final.v PARTITION_NETLIST=$(PARTITION)/final/final.v
 SIGNOFF_STEPS := signoff-build signoff-partition signoff-top sram-clock-lead sram-clock-lead-faults flat-timing \
-  flat-timing-faults current-density current-density-faults power-window power-window-faults signoff-sims
+  flat-timing-faults current-density current-density-faults power-window power-window-faults signoff-sims \
+  handoff handoff-sdc-check-faults maps-faults
+# a release passes --release to both whole runs
+SIGNOFF_RUN_FLAGS ?=
 .PHONY: signoff signoff-build signoff-partition signoff-top signoff-sims
 signoff:
 	@mkdir -p build
@@ -406,9 +409,9 @@ signoff-build:
 	$(MAKE) final views image
 	$(MAKE) top-final top-gds top-views top-image
 signoff-partition:
-	$(SIGNOFF) run signoff/lane_partition.toml
+	$(SIGNOFF) run signoff/lane_partition.toml $(SIGNOFF_RUN_FLAGS)
 signoff-top:
-	$(SIGNOFF) run signoff/meltwater.toml
+	$(SIGNOFF) run signoff/meltwater.toml $(SIGNOFF_RUN_FLAGS)
 signoff-sims:
 	$(MAKE) scan-shift $(SIGNOFF_NETLISTS)
 	$(MAKE) scan-shift $(SIGNOFF_TOP_NETLISTS)

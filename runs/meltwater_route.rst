@@ -26,6 +26,8 @@ flat-timing-3      func slow -0.59 ns on core_rst_n to partition 2's          co
                    synchronizer; shift hold -0.18 ns at the crossings         in shift after the tree and the route
 top-route-4        sign-off: 29 checks pass, DRC stopped at its time-out      listed in signoff/pending
 flat-timing-4      none                                                       
+flat-timing-5      none; func slow setup 0.023 ns once each corner reads its  each corner reads its own extraction
+                   own extraction (below)                                     (``make corner-spef``)
 =================  =========================================================  ==========================================
 
 Clock trees
@@ -83,8 +85,11 @@ The run ended with::
 
 The top has fewer than 10,000 cells of its own, so sign-off runs the kit's
 extra rules there, and one of their six flat runs (the latch-up rules LU.c
-and LU.c1, on one core over the whole die with its sixteen SRAMs) was still
-running at the time-out. The main deck (front end, back end and wells, in
+and LU.c1, on one core over the whole die) was still running at the
+time-out. The configuration set no ``patience``, so the 180 minutes were the
+command's own time-out for a die of this size at patience 1; the
+"patience = 3" in the message is its advice, not the setting of this run
+(runs/top_latchup.rst measures the flat run on its own). The main deck (front end, back end and wells, in
 tiles) and the other five flat runs finished with no marker (``Number of DRC
 errors for maximum rule set: 0``). The miss stands in ``signoff/pending``.
 
@@ -94,28 +99,64 @@ errors for maximum rule set: 0``). The miss stands in ``signoff/pending``.
 Flat timing
 -----------
 
-``scripts/flat_timing.tcl`` reads both levels' final netlists and parasitics
-(the flow's nominal extraction, one corner's Liberty a session), the top's
-constraints of the mode, and times every register of both levels through both
-trees. Worst paths of run flat-timing-4:
+``scripts/flat_timing.tcl`` reads both levels' final netlists and
+parasitics, one corner's Liberty a session, the top's constraints of the mode,
+and times every register of both levels through both trees. Up to run
+flat-timing-4 every corner read the flow's nominal extraction. Since run
+flat-timing-5 each corner reads its own file from ``make corner-spef``,
+derived as sign-off derives its corners (Integration notes, section
+Hand-off views).
 
-============  ========  ========  =====================================================================
-Mode, corner  Setup ns  Hold ns   Worst path
-============  ========  ========  =====================================================================
-func slow     0.322     0.305     setup: u_parser.table_length[3][0] to the table gate's enable (in u_partition0 and 1)
-func typ      2.802     0.157     hold: lane2_data[31] to its elastic buffer's input register
-func fast     3.189     0.078     hold: lane2_data[31] to its elastic buffer's input register
-shift slow    2.949     0.230
-shift typ     3.222     0.157
-shift fast    3.395     0.083     hold: u_register_file.acknowledge to the AHB slave's synchronizer
-============  ========  ========  =====================================================================
+Run flat-timing-5 timed the same layouts as flat-timing-4, the ones that
+sign-off extracted for top-route-4. The partition's final layout was rebuilt
+while the run was made, so it read a saved copy of the earlier one. Worst
+paths, in ns:
 
-Paths across a partition's boundary have at least 4.03 ns of setup and
-0.30 ns of hold slack in every mode and corner.
+============  ==============  ==============  ===================================================================
+Mode, corner  Setup 4 / 5     Hold 4 / 5      Worst path of flat-timing-5
+============  ==============  ==============  ===================================================================
+func slow     0.322 / 0.023   0.305 / 0.310   setup: u_parser.start[28] to the table gate's enable (in u_partition0)
+func typ      2.802 / 2.759   0.157 / 0.149   hold: lane2_data[31] to its elastic buffer's input register
+func fast     3.189 / 3.166   0.078 / 0.076   hold: lane2_data[31] to its elastic buffer's input register
+shift slow    2.949 / 3.129   0.230 / 0.255
+shift typ     3.222 / 3.323   0.157 / 0.121
+shift fast    3.395 / 3.479   0.083 / 0.065   hold: u_ahb_slave.request_data[29] to u_register_file.config_frames[13]
+============  ==============  ==============  ===================================================================
+
+Paths across a partition's boundary have at least 3.68 ns of setup and
+0.29 ns of hold slack in every mode and corner. Lines of the run, and of
+``make flat-timing-faults`` on the same layouts, where partition 2 takes
+``core_clk`` straight from the port::
+
+   PASS func_slow: setup 0.023 ns, hold 0.310 ns, across the boundary setup 3.682 ns, hold 1.029 ns
+   PASS shift_fast: setup 3.479 ns, hold 0.065 ns, across the boundary setup 12.210 ns, hold 0.286 ns
+   FAIL func_slow: setup 0.023 ns, hold -0.470 ns, across the boundary setup 3.682 ns, hold -0.470 ns
+
+The setup margin of func slow shrank from 0.322 to 0.023 ns. The nominal file
+took 2 ohms a via cut from the platform's ``setRC.tcl``, a tenth of the kit's
+technology LEF, so its nets had 25% (partition) and 38% (top) of the
+resistance that sign-off extracts. A session of func slow on the typical file
+(the kit's cut resistance, nominal capacitance) gave 0.296 ns, so the via
+resistance costs 0.026 ns and the slow corner's added capacitance the rest. In
+shift slow the worst setup path ends at ``tdo``, whose output delay counts
+from the registers' mean clock arrival. That arrival grew by 0.28 ns and the
+path by 0.10 ns, so setup grew.
+
+The corner files agree with sign-off's own extraction of the same layouts
+(``make spef-compare``):
+
+==============  ===================  ========================  ==========================
+Level           Total capacitance    Resistance (same nets)    Nets of 20 fF and more
+==============  ===================  ========================  ==========================
+lane_partition  +2.27 %              -0.61 %                   half within 1.5 %
+meltwater       +0.64 %              -0.41 %                   half within 0.7 %
+==============  ===================  ========================  ==========================
+
+The router keeps couplings that sign-off's extraction grounds, so the split
+between ground and coupling capacitance differs while the totals agree.
 
 Unchecked
 ---------
 
-Flat timing uses the flow's nominal extraction at every corner, where sign-off
-scales the capacitance by 1.12 and 0.88 for the slow and fast corners, and it
-applies no crosstalk.
+Flat timing applies no crosstalk. The partition's timing views that the top
+was built on were written from the nominal extraction.

@@ -46,5 +46,6 @@ flat-timing-1,65570,flat timing,-0.55 (func slow),,,,,,,,meltwater_route.rst
 flat-timing-2,65570,flat timing,0.32 (func slow),,,,-2.51 (shift slow),,,,meltwater_route.rst
 flat-timing-3,65570,flat timing,-0.59 (func slow),,,,-0.18 (shift fast),,,,meltwater_route.rst
 flat-timing-4,65570,flat timing,0.32 (func slow),0.00,,,0.08 (func fast),,,,meltwater_route.rst
+flat-timing-5,65570,flat timing (each corner its own extraction),0.023 (func slow),0.00,,,0.065 (shift fast),,,,meltwater_route.rst
 power-window,65570,sign-off power over both windows,,,,,,,,,power_window.rst
 top-route-4,3486,whole sign-off (29 checks pass; DRC time-out after 180 minutes),1.56 (sign-off),0.00,,,0.089,0,no marker in the finished parts,95581,meltwater_route.rst

@@ -1,0 +1,27 @@
+Stricter antenna deck on the top
+================================
+
+Sign-off's antenna check reads the router's wires, and the kit's antenna deck
+counts a driver that only a higher metal joins. The partitions' abstract
+states no gate behind their inputs, so the top puts a diode beside every
+partition input instead. To see whether that covers the long wires into the
+partitions, the kit's antenna deck was run once on the top's final GDS in a
+stricter form, made at run time and not kept in the project: a net is taken
+as protected only by a diode of over 0.16 um2, and the partitions are read as
+drawn, not as abstracts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Time
+     - Markers
+   * - ``strict-antenna-top``
+     - the top's final GDS with the boundary-scan register and the cut strip
+       rows, partitions drawn in
+     - 14 minutes, one thread
+     - 0
+
+The report database held no item. The run is a one-off look, not a check
+that the build repeats, and the partition's own GDS was not given it.
