@@ -24,7 +24,7 @@ handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),build/$1/final/$1_$(mode).sdc)
 # to each corner as sign-off scales its own.
 corner-spef: $(foreach level,$(HANDOFF_LEVELS),$(call corner_spefs,$(level)))
 define corner_parasitics
-$(call corner_spefs,$1) &: build/$1/final/final.odb flow/common/extract_corners.tcl
+$(call corner_spefs,$1) &: build/$1/final/final.def flow/common/extract_corners.tcl
 	LEVEL=$1 DB=build/$1/final/final.odb OUT=build/$1/final \
 	  $$(call layout,flow/common/extract_corners.tcl,build/$1/final/extract_corners.log)
 endef
@@ -48,7 +48,7 @@ spef-compare: corner-spef
 # written out whole, with at_mean_arrival's reference register by name.
 handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sdcs,$(level)))
 define handoff_constraints
-build/$1/final/$1_$2.sdc: build/$1/final/final.odb $(call corner_spefs,$1) constraints/$1_$2.sdc flow/common/handoff_sdc.tcl
+build/$1/final/$1_$2.sdc: build/$1/final/final.def $(call corner_spefs,$1) constraints/$1_$2.sdc flow/common/handoff_sdc.tcl
 	DB=build/$1/final/final.odb SDC=constraints/$1_$2.sdc OUT=$$@ \
 	  $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_libs_$1,$(corner))" \
 	  SPEF_$(corner)=build/$1/final/$1_$(corner).spef) \
