@@ -696,10 +696,13 @@ clocked together there, although they are asynchronous in ``func``. The
 clock muxes take ``tck`` straight from its port. After the trees are built,
 the flow measures the mean arrival of the top's core registers and brings the
 other sinks to it with chains of buffers: each partition's clock pin, whose
-registers lie a further 1.48 ns inside at the slow corner (the partition's
+registers lie a further 1.41 ns inside at the slow corner (the partition's
 final stage writes this figure), and the roots of the fabric and TAP trees.
-At the top's clock-tree stage the core, fabric and TAP registers and the
-partitions' registers all arrive within 0.1 ns of 2.7 ns at the slow corner.
+The boundary-scan update stages, ``tdo`` and ``tdo_en`` turn on the falling
+edge of ``tck`` through one inverter, whose output gets a tree of its own, and
+the balance takes each register's arrival on its own edge. At the top's
+clock-tree stage the core, fabric and TAP registers and the partitions'
+registers all arrive within 0.1 ns of 2.8 ns at the slow corner.
 
 Each SRAM clock pin is clocked early, on its own shallower branch, ahead of
 the flops around it. The offset is derived at the slow corner from the

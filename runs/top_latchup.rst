@@ -35,10 +35,13 @@ The deck was also run with KLayout's profiler on clips of the same GDS.
      - 2,496 s
      - 1,916 s
    * - top, whole die (rows 3,791 um long), run ``top-route-4``'s GDS
-     - RESULT_WHOLE
-     - 
+     - 13,586 s (3 h 46 min), no marker
+     - not profiled
 
-Doubling the length of the rows multiplied the time by 5.4. Every cell of a
+The whole run finished after 3 h 46 min with no marker, so a patience of 2
+would have let it pass, but the top's whole run would then have taken over
+four hours and a whole ``make signoff`` more than a session. Doubling the
+length of the rows multiplied the time by 5.4. Every cell of a
 row, fillers included, draws its well ties from edge to edge, so the ties of
 a filled row merge into one polygon the length of the row, and every filler
 butts a diffusion against it: a tie of the strip had 28,340 points over
@@ -67,7 +70,7 @@ segments.
      - Whole DRC
    * - ``top-route-4``
      - 46 of 3,791 um, and rows in the channels and margins
-     - not finished after 180 minutes
+     - not finished after 180 minutes; 3 h 46 min alone, no marker
      - error (time-out)
    * - ``top-drc-segmented``
      - 368 segments of at most 474.7 um
@@ -93,3 +96,9 @@ Unchecked
 
 The profiles ran beside other jobs on a loaded machine (load average 15 to
 24 on 15 cores), so their times are an upper bound.
+
+The first cut, at x = 478 um, falls under a TopMetal1 strap, which then has
+no via to the rails there (48 PDN-0110 warnings of the top's grid step). The
+top's worst static drop, 0.915% on VDD against its 0.96% share, now lies in
+that first segment, at the west end of the strip. The cuts were not moved
+between the straps to see how much of the drop that explains.
