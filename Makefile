@@ -228,6 +228,8 @@ PARTITION_NETLIST ?= $(PARTITION)/layout/place.v
 SIM_DIR ?= build/sims/$(LEVEL)
 SIM_CELLS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 SIM_MODELS := $(SIM_CELLS) tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
+# the SRAM model logs its writes into this package, which goes first
+SIM_PACKAGES := tb/bank_write_log_pkg.sv
 SIM_NETLISTS = $(NETLIST) $(if $(filter meltwater,$(LEVEL)),$(PARTITION_NETLIST))
 SIM_DEFINES = $(if $(filter meltwater,$(LEVEL)),+define+LEVEL_MELTWATER)
 # flops each chain is expected to hold, within 10%, as measured on the placed netlists
@@ -241,12 +243,12 @@ scan-shift: $(SIM_NETLISTS)
 	$(PYTHON) scripts/scan_chains.py --top $(LEVEL) $(addprefix --netlist ,$(SIM_NETLISTS)) \
 	  $(addprefix --lib ,$(SIM_MODELS)) $(addprefix --expect ,$(SCAN_EXPECT_$(LEVEL))) \
 	  --svh $(SIM_DIR)/chains.svh --list $(SIM_DIR)/chains.txt | tee $(SIM_DIR)/scan_chains.log
-	$(call simulate,scan_shift_tb,$(SIM_DEFINES) +incdir+$(SIM_DIR) tb/scan_shift_tb.sv $(SIM_NETLISTS) $(SIM_MODELS)) \
+	$(call simulate,scan_shift_tb,$(SIM_DEFINES) +incdir+$(SIM_DIR) $(SIM_PACKAGES) tb/scan_shift_tb.sv $(SIM_NETLISTS) $(SIM_MODELS)) \
 	  2>&1 | tee $(SIM_DIR)/scan_shift.log
 
 reset-x: $(SIM_NETLISTS)
 	@mkdir -p $(SIM_DIR)
-	$(call simulate,reset_x_tb,$(SIM_DEFINES) tb/reset_x_tb.sv $(SIM_NETLISTS) $(SIM_MODELS)) \
+	$(call simulate,reset_x_tb,$(SIM_DEFINES) $(SIM_PACKAGES) tb/reset_x_tb.sv $(SIM_NETLISTS) $(SIM_MODELS)) \
 	  2>&1 | tee $(SIM_DIR)/reset_x.log
 
 # each bad input (a sed script on NETLIST, for the level its '# level:' line

@@ -38,6 +38,57 @@ is 2 pixels wide. A macro (an SRAM or a partition) is a single node of the
 solver for each supply pin, drawn as a square of its colour. ``make
 maps-record`` copies the pictures of this record to ``runs/ir_map_*.png``.
 
+Final layout
+------------
+
+The pictures in ``runs/`` are redrawn from the whole runs of commit
+``b011799`` (partition report 19:42 UTC, top report 20:10 UTC, both PASS),
+which the release reproduced. The sections after this one describe the first
+pass (partition of 348 rows, full-width strip rows), whose maps were drawn
+the same way.
+
+.. list-table:: Worst figures at 1.25 x peak, final layout
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Drop
+     - At
+     - Density
+     - On
+   * - ``lane_partition``
+     - VDD
+     - 0.0723 % (0.867 mV)
+     - west edge, (5.0, 321.3)
+     - 16.5 %
+     - Metal1 cell pin
+   * - ``lane_partition``
+     - VSS
+     - 0.0458 % (0.550 mV)
+     - west edge, (5.3, 173.9)
+     - 19.7 %
+     - Metal1 cell pin
+   * - ``meltwater``
+     - VDD
+     - 1.14 % (13.72 mV)
+     - west end of the strip, (198.7, 98.3)
+     - 23.1 %
+     - TopMetal2 at the east tap
+   * - ``meltwater``
+     - VSS
+     - 0.837 % (10.04 mV)
+     - ``u_partition2``
+     - 30.9 %
+     - Metal1 rail at the west end of the strip
+
+The drops of the two levels add to 1.21 % at worst on VDD, against the 2 %
+shared at 1.25 times peak, but the top's own share is 1.2 %, so the top uses
+95 % of it. The whole strip is now higher than in the first pass (about 1.0
+to 1.14 % on VDD at 1.25 x), because its rows are cut into segments of at
+most 474.7 um (Latch-up rules at the top), so each segment's rails are fed
+only by the TopMetal1 straps that cross it, and the first cut lies under a
+strap. The grid was not changed for this in the release.
+
 Sign-off run
 ------------
 
