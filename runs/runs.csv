@@ -49,3 +49,9 @@ flat-timing-4,65570,flat timing,0.32 (func slow),0.00,,,0.08 (func fast),,,,melt
 flat-timing-5,65570,flat timing (each corner its own extraction),0.023 (func slow),0.00,,,0.065 (shift fast),,,,meltwater_route.rst
 power-window,65570,sign-off power over both windows,,,,,,,,,power_window.rst
 top-route-4,3486,whole sign-off (29 checks pass; DRC time-out after 180 minutes),1.56 (sign-off),0.00,,,0.089,0,no marker in the finished parts,95581,meltwater_route.rst
+partition-344-1,15521,routed and ECO (344 rows),-0.007 (sign-off),,0.076 (flow),,0.072 (flow),0,,,outline_trial.rst
+partition-344-clones,15521,routed and ECO (clock gates cloned),0.052 (flow),0.00,,,0.067 (flow),0,,,outline_trial.rst
+partition-344-2,15521,whole sign-off (SIGNOFF PASS),0.217 (sign-off),0.00,0.212 (flow),,0.111,0,0,293120,outline_trial.rst
+top-drc-segmented,5259,sign-off DRC with strip rows cut to 474.7 um,,,,,,,0 (latch-up part 1173 s),,top_latchup.rst
+top-whole-5,5259,whole sign-off (SIGNOFF PASS),0.253 (sign-off),0.00,0.442 (flow),,0.041,0,0,131762,top_latchup.rst
+flat-timing-6,64466,flat timing (release candidate),0.104 (func slow),0.00,,,0.043 (shift fast),,,,meltwater_route.rst
