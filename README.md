@@ -18,14 +18,16 @@ each with its four SRAMs (yellow) in two facing pairs, the TopMetal2 grid over
 the die, and the top's own logic in the strip along the south edge, which
 faces the hub. Drawn from the GDS by `make top-picture`.*
 
-**Status: signed off, release 1.0 not yet tagged.** Both levels give
+**Status: SIGNOFF PASS at both levels; the clean run that signs the block
+off, and release 1.0, are still to come.** Both levels give
 `SIGNOFF PASS` in their whole sign-off runs of commit `b011799`
 (`lane_partition` 29 checks, `meltwater` 30), whose figures stand in
 `runs/signoff.csv`. A release run of `make signoff` from a clean checkout of
 commit `eefc630` gave `SIGNOFF PASS` at both levels with the release bars and
 passed 14 of its 15 steps; the scan shift and reset simulations failed on a
-build fault, which is fixed, so release 1.0 waits for a clean run of its own
-(section Release 1.0).
+build fault, which is fixed. The block counts as signed off once one clean
+`make signoff` passes every step, and that run becomes release 1.0 (section
+Release 1.0).
 
 ## Targets and results
 
