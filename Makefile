@@ -392,12 +392,12 @@ current-density-faults:
 # line counts them
 SIGNOFF_NETLISTS := NETLIST=$(PARTITION)/final/final.v
 SIGNOFF_TOP_NETLISTS := LEVEL=meltwater NETLIST=build/meltwater/final/final.v PARTITION_NETLIST=$(PARTITION)/final/final.v
-SIGNOFF_STEPS := signoff-build signoff-partition signoff-top sram-clock-lead sram-clock-lead-faults flat-timing \
+SIGNOFF_STEPS := signoff-build signoff-partition signoff-partition-drc signoff-top sram-clock-lead sram-clock-lead-faults flat-timing \
   flat-timing-faults current-density current-density-faults power-window power-window-faults signoff-sims \
   handoff handoff-sdc-check-faults maps-faults
 # a release passes --release to both whole runs
 SIGNOFF_RUN_FLAGS ?=
-.PHONY: signoff signoff-build signoff-partition signoff-top signoff-sims
+.PHONY: signoff signoff-build signoff-partition signoff-partition-drc signoff-top signoff-sims
 signoff:
 	@mkdir -p build
 	@passed=0; failed=0; \
@@ -414,6 +414,17 @@ signoff-partition:
 	$(SIGNOFF) run signoff/lane_partition.toml $(SIGNOFF_RUN_FLAGS)
 signoff-top:
 	$(SIGNOFF) run signoff/meltwater.toml $(SIGNOFF_RUN_FLAGS)
+# A release leaves the kit's extra rules out of a design of over 10,000 cells,
+# so the partition's DRC runs again with them, outside the release.
+PARTITION_DRC := build/signoff/lane_partition.drc
+SIGNOFF_DRC_JOBS ?= 8
+signoff-partition-drc:
+	$(SIGNOFF) run signoff/lane_partition.toml --only drc -j $(SIGNOFF_DRC_JOBS) --out $(PARTITION_DRC)
+	@$(PYTHON) -c 'import json, sys; drc = json.load(open(sys.argv[1]))["checks"]["drc"]; \
+	  notes = " ".join(drc.get("notes", [])); \
+	  sys.exit("partition drc: " + drc["status"] + ", " + notes) if drc["status"] != "pass" or "not run" in notes else \
+	  print("partition drc with the extra rules: pass,", [item["text"] for item in drc["items"] if item["name"] == "deck"][0])' \
+	  $(PARTITION_DRC)/report.json
 signoff-sims:
 	$(MAKE) scan-shift $(SIGNOFF_NETLISTS)
 	$(MAKE) scan-shift $(SIGNOFF_TOP_NETLISTS)

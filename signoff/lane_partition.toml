@@ -64,10 +64,6 @@ workload = "test=workload"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 
-# The kit's extra rules run on one core and took 20 of the 24 minutes of a
-# whole run; a release leaves them out at this size too.
-[decks]
-extra_rules = false
 
 [files]
 synth = "build/lane_partition/synth/netlist.v"

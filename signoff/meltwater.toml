@@ -75,10 +75,6 @@ to_ns = "peak_to_ns"
 sources.VDD = [["TopMetal2", 928.0, 1513.3], ["TopMetal2", 2828.0, 1513.3], ["TopMetal2", 6.0, 208.78], ["TopMetal2", 6.0, 568.78], ["TopMetal2", 3792.24, 208.78], ["TopMetal2", 3792.24, 568.78]]
 sources.VSS = [["TopMetal2", 968.0, 1513.3], ["TopMetal2", 2868.0, 1513.3], ["TopMetal2", 6.0, 188.78], ["TopMetal2", 6.0, 588.78], ["TopMetal2", 3792.24, 188.78], ["TopMetal2", 3792.24, 588.78]]
 
-# The kit's extra rules run on one core and took 20 of the 24 minutes of a
-# whole run; a release leaves them out at this size too.
-[decks]
-extra_rules = false
 
 # Scan shift: the reset synchronizers pass their ports through, and the tester
 # holds every reset inactive while the chains shift.
