@@ -48,7 +48,7 @@ $(TOP)/synth/netlist.v: $(TOP)/synth/inputs.sha256
 
 # outline, partitions and pins
 $(TOP)/layout/floorplan.sha256: $(TOP)/synth/netlist.v $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_COMMON) \
-  flow/meltwater/floorplan.tcl flow/meltwater/pins.tcl FORCE
+  flow/meltwater/floorplan.tcl flow/meltwater/straps.tcl flow/meltwater/pins.tcl FORCE
 	$(hash_inputs)
 $(TOP)/layout/floorplan.def: $(TOP)/layout/floorplan.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/floorplan.tcl,$(@D)/floorplan.log)
@@ -60,7 +60,7 @@ $(TOP)/layout/scan.def: $(TOP)/layout/scan.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/scan.tcl,$(@D)/scan.log)
 
 # power grid and taps
-$(TOP)/layout/grid.sha256: $(TOP)/layout/scan.def $(TOP_COMMON) flow/meltwater/grid.tcl FORCE
+$(TOP)/layout/grid.sha256: $(TOP)/layout/scan.def $(TOP_COMMON) flow/meltwater/grid.tcl flow/meltwater/straps.tcl FORCE
 	$(hash_inputs)
 $(TOP)/layout/grid.def: $(TOP)/layout/grid.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/grid.tcl,$(@D)/grid.log)

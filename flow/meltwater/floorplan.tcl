@@ -75,10 +75,21 @@ cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_wi
 # latch-up rules, which run flat at this level, take time with the square of
 # that length: a quarter of the strip took 7 minutes and the whole strip
 # did not finish in 3 hours (runs/top_latchup.rst).
+# Each cut lies between the TopMetal1 straps that the grid lays (straps.tcl),
+# clear of them by row_cut_clearance, so that every strap has its rails under
+# it; a cut under a strap left it without vias to them (runs/strip_cuts.rst).
+source $flow_dir/straps.tcl
+set first_box [[lindex $partitions 0] getBBox]
+set pattern [tm1_strap_pattern $core_left [expr {[$first_box xMin] / double($dbu)}] \
+  [expr {[$first_box xMax] / double($dbu)}] \
+  [expr {([[[lindex $partitions 1] getBBox] xMin] - [$first_box xMin]) / double($dbu)}] \
+  [expr {[[[lindex $partitions end] getBBox] xMax] / double($dbu)}]]
+set straps [dict get $pattern straps]
 set strip_top [expr {$partition_y - $partition_halo}]
 set segment_sites [expr {int(floor($row_segment_length / $site_width))}]
 set gap_sites [expr {int(round($row_segment_gap / $site_width))}]
 set segments 0
+set cuts {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set name [$row getName]
@@ -92,6 +103,20 @@ foreach row [$block getRows] {
   while {$start < $sites} {
     set count [expr {min($segment_sites, $sites - $start)}]
     set x [expr {[lindex $origin 0] + $start * [$site_object getWidth]}]
+    # shorten the segment until its cut keeps clear of the straps
+    while {$start + $count < $sites} {
+      set cut_left [expr {($x + $count * [$site_object getWidth]) / double($dbu)}]
+      if {[cut_clear_of_straps $straps $cut_left [expr {$cut_left + $gap_sites * $site_width}] $row_cut_clearance]} {
+        break
+      }
+      incr count -1
+      if {$count <= $segment_sites / 2} {
+        error "no cut clear of the straps within half a segment of [format %.2f $cut_left] um"
+      }
+    }
+    if {$start + $count < $sites} {
+      lappend cuts [expr {$x + $count * [$site_object getWidth]}]
+    }
     odb::dbRow_create $block ${name}_$index $site_object $x [lindex $origin 1] $orient HORIZONTAL $count [$site_object getWidth]
     incr segments
     incr index
@@ -99,6 +124,7 @@ foreach row [$block getRows] {
   }
 }
 puts [format "strip rows: %d segments of at most %.1f um" $segments [expr {$segment_sites * $site_width}]]
+puts "strip row cuts (um): [lmap cut [lsort -integer -unique $cuts] {format %.2f [expr {$cut / double($dbu)}]}]"
 
 set strip_area [expr {($core_right - $core_left) * ($strip_top - $core_bottom)}]
 set cell_area 0.0

@@ -30,7 +30,6 @@ set second [$block findInst [lindex $partitions 1]]
 set partition_left [expr {[[$first getBBox] xMin] / double($dbu)}]
 set partition_right [expr {[[$first getBBox] xMax] / double($dbu)}]
 set partition_pitch [expr {([[$second getBBox] xMin] - [[$first getBBox] xMin]) / double($dbu)}]
-set channel_centre [expr {($partition_right + $partition_left + $partition_pitch) / 2.0}]
 set last_partition_right [expr {[[[$block findInst [lindex $partitions end]] getBBox] xMax] / double($dbu)}]
 
 # top of the partitions' TopMetal1 supply pins
@@ -58,22 +57,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
 
-# The TopMetal1 pitch divides the partition pitch, so one pair lands in the middle of every
-# channel. The pattern keeps out of the side margins, which have pairs of their own.
-set tm1_pitch [expr {$partition_pitch / $tm1_pairs_per_partition}]
-set tm1_offset [expr {fmod($channel_centre - $core_left - ($tm1_width + $tm1_spacing) / 2.0, $tm1_pitch)}]
-if {$core_left + $tm1_offset - $tm1_width / 2.0 < $partition_left} {
-  set tm1_offset [expr {$tm1_offset + $tm1_pitch}]
-}
-set tm1_count [expr {int(floor(($last_partition_right - $core_left - $tm1_offset - 2 * $tm1_width - $tm1_spacing) \
-  / $tm1_pitch)) + 1}]
-add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing -pitch $tm1_pitch \
-  -offset $tm1_offset -number_of_straps $tm1_count
-
-# Each side margin gets a pair as far from the partition as the spacing of wide TopMetal1 asks,
-# or pdngen trims the strap next to the partition.
-set west_vdd [expr {$partition_left - $tm1_margin_clearance - 1.5 * $tm1_width - $tm1_edge_spacing}]
-set east_vdd [expr {$last_partition_right + $tm1_margin_clearance + $tm1_width / 2.0}]
+# TopMetal1: a pair in the middle of every channel and at the pitch that divides the partition
+# pitch, and a pair in each side margin (straps.tcl, which the floorplan's row cuts keep clear of)
+source $flow_dir/straps.tcl
+set pattern [tm1_strap_pattern $core_left $partition_left $partition_right $partition_pitch $last_partition_right]
+add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing -pitch [dict get $pattern pitch] \
+  -offset [dict get $pattern offset] -number_of_straps [dict get $pattern count]
+set west_vdd [dict get $pattern west_vdd]
+set east_vdd [dict get $pattern east_vdd]
 add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_edge_spacing \
   -pitch [expr {$east_vdd - $west_vdd}] -offset [expr {$west_vdd - $core_left}] -number_of_straps 2 \
   -allow_out_of_core
@@ -187,5 +178,100 @@ foreach {net_name edge box} $taps {
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Every TopMetal1 strap lies where the pattern puts it, and meets each rail of its net that it
+# crosses: the rail runs under the whole strap width, with a via stack up from Metal1. A row cut
+# under a strap broke both (runs/strip_cuts.rst).
+proc check_straps_meet_rails {pattern} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set faults {}
+  set crossings 0
+  set found {}
+  foreach net_name {VDD VSS} {
+    set straps {}
+    set rails [dict create]
+    set vias {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          if {[[$via getBottomLayer] getName] eq "Metal1"} {
+            lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          }
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "TopMetal1" && [$box getDX] == round($::tm1_width * $dbu) && [$box getDY] > [$box getDX]} {
+          lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        } elseif {$layer eq "Metal1"} {
+          dict lappend rails [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    foreach strap $straps {
+      lassign $strap x0 x1 y0 y1
+      lappend found [list $net_name [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
+      dict for {level pieces} $rails {
+        lassign $level r0 r1
+        if {$r0 < $y0 || $r1 > $y1} continue
+        set covered 0
+        set touched 0
+        foreach piece $pieces {
+          lassign $piece p0 p1
+          if {$p1 > $x0 && $p0 < $x1} {
+            set touched 1
+            if {$p0 <= $x0 && $p1 >= $x1} {
+              set covered 1
+            }
+          }
+        }
+        set lowest [tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 0}]]
+        set highest [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 1}]]
+        if {$x1 <= $lowest || $x0 >= $highest} continue
+        if {!$touched} {
+          lappend faults [format "%s strap at x %.2f-%.2f lies over a gap in the rail at y %.2f" $net_name \
+            [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$r0 / double($dbu)}]]
+          continue
+        }
+        incr crossings
+        set via_found 0
+        foreach via $vias {
+          lassign $via vx vy
+          if {$vx > $x0 && $vx < $x1 && $vy >= $r0 && $vy <= $r1} {
+            set via_found 1
+            break
+          }
+        }
+        if {!$covered || !$via_found} {
+          lappend faults [format "%s strap at x %.2f-%.2f, rail at y %.2f: %s" $net_name \
+            [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$r0 / double($dbu)}] \
+            [expr {$covered ? "no via" : "rail ends under the strap"}]]
+        }
+      }
+    }
+  }
+  # the straps laid are the pattern's, no more and no fewer
+  set expected [lmap strap [dict get $pattern straps] {format "%s %.2f %.2f" {*}$strap}]
+  set laid [lmap strap $found {format "%s %.2f %.2f" {*}$strap}]
+  foreach strap $expected {
+    if {[lsearch -exact $laid $strap] < 0} {
+      lappend faults "pattern strap $strap was not laid"
+    }
+  }
+  foreach strap $laid {
+    if {[lsearch -exact $expected $strap] < 0} {
+      lappend faults "strap $strap is not in the pattern"
+    }
+  }
+  puts [format "straps over the rails: %d straps, %d strap-rail crossings, %d faults" [llength $found] $crossings [llength $faults]]
+  foreach fault [lrange $faults 0 19] {
+    puts "strap fault: $fault"
+  }
+  if {[llength $faults] > 0 || $crossings == 0} {
+    error "[llength $faults] TopMetal1 straps do not meet their rails or the pattern"
+  }
+}
+check_straps_meet_rails $pattern
 
 save_stage grid

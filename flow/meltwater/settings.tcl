@@ -14,6 +14,7 @@ set partition_halo 4.0
 set row_min_width 20.0
 set row_segment_length 475.0
 set row_segment_gap 1.92
+set row_cut_clearance 4.0
 set site CoreSite
 
 # pins
