@@ -27,12 +27,51 @@ set before [eco_figures]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_hold.rpt
 
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance,
+# and the repair below only acts on a limit that is broken here, so its load
+# margin alone left two pins 2 to 7 % over at sign-off. Pins within the margin
+# of their limit get the limit less the margin, which the repair then meets.
+proc tighten_load_limits {share} {
+  with_output_to_variable report {
+    report_check_types -max_capacitance -max_count 500 -digits 4
+  }
+  set parsed 0
+  set tightened 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit load]} {
+      continue
+    }
+    incr parsed
+    if {[dict exists $::tightened_pins $name]} continue
+    if {$load > (1.0 - $share) * $limit} {
+      dict set ::tightened_pins $name $limit
+      set_max_capacitance [expr {(1.0 - $share) * $limit}] [get_pins $name]
+      puts [format "load limit of %s: %.4f, load %.4f" $name [expr {(1.0 - $share) * $limit}] $load]
+      incr tightened
+    }
+  }
+  if {$parsed == 0} {
+    error "no pin read from the capacitance report"
+  }
+  puts "load limits tightened on $tightened of the $parsed most loaded pins"
+  return $tightened
+}
+set ::tightened_pins [dict create]
+
 # The last setup, hold, slew and capacitance misses, repaired on the routed
 # database with scan_en free. Repairs on global routes had left removal checks
 # at the AHB read data 0.13 ns short.
+# A second pass takes the buffers that the first one added.
+tighten_load_limits 0.15
 unset_case_analysis [get_ports scan_en]
 repair_on_extracted_wires 0.0 0.05 -design_args {-cap_margin 15}
 set_case_analysis 0 [get_ports scan_en]
+eco_figures
+if {[tighten_load_limits 0.15] > 0} {
+  unset_case_analysis [get_ports scan_en]
+  repair_on_extracted_wires 0.0 0.05 -design_args {-cap_margin 15}
+  set_case_analysis 0 [get_ports scan_en]
+}
 check_antennas
 
 set after [eco_figures]
