@@ -93,7 +93,7 @@ $(PARTITION)/views_early/view.sdc $(PARTITION)/views/view.sdc: $(PARTITION_SDC)
 	grep -v '^set_driving_cell' $< > $@
 $(PARTITION)/views_early/lane_partition_%.lib: $(PARTITION)/layout/place.def $(PARTITION)/views_early/view.sdc flow/lane_partition/view.tcl
 	VIEW_DB=$(PARTITION)/layout/place.odb VIEW_SDC=$(PARTITION)/views_early/view.sdc VIEW=$@ CORNER=$* \
-	  CELL_CORNER=$(CELL_CORNER_$*) SRAM_CORNER=$(SRAM_CORNER_$*) $(call layout,flow/lane_partition/view.tcl,$(@D)/view_$*.log)
+	  CELL_LIB_DIR=$(TIMING_LIB_DIR) CELL_CORNER=$(CELL_CORNER_$*) SRAM_CORNER=$(SRAM_CORNER_$*) $(call layout,flow/lane_partition/view.tcl,$(@D)/view_$*.log)
 
 # clock tree, routing and the final layout
 cts: $(PARTITION)/layout/cts.def
@@ -124,6 +124,10 @@ $(PARTITION)/final/final.def: $(PARTITION)/final/inputs.sha256
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+# Cells are timed with the flow platform's copy of the kit's Liberty, which
+# sign-off reads, in flat timing and in every timing view handed off.
+TIMING_LIB_DIR := $(PLATFORM)/lib
+TIMING_LIB_REVISION = $(shell sed -n 's/.*revision : "\$$Revision: *\([0-9.]*\) *\$$".*/\1/p' $(TIMING_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_slow).lib)
 CELL_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 $(PARTITION)/final/final.gds: $(PARTITION)/final/final.def flow/common/stream.py
@@ -137,7 +141,7 @@ $(PARTITION)/views/lane_partition.lef: $(PARTITION)/final/final.def
 	cp $(PARTITION)/final/lane_partition.lef $@
 $(PARTITION)/views/lane_partition_%.lib: $(PARTITION)/final/final.def $(PARTITION)/final/lane_partition_%.spef $(PARTITION)/views/view.sdc flow/lane_partition/view.tcl
 	VIEW_DB=$(PARTITION)/final/final.odb VIEW_SPEF=$(PARTITION)/final/lane_partition_$*.spef VIEW_SDC=$(PARTITION)/views/view.sdc VIEW=$@ CORNER=$* \
-	  CELL_CORNER=$(CELL_CORNER_$*) SRAM_CORNER=$(SRAM_CORNER_$*) $(call layout,flow/lane_partition/view.tcl,$(@D)/view_$*.log)
+	  CELL_LIB_DIR=$(TIMING_LIB_DIR) CELL_CORNER=$(CELL_CORNER_$*) SRAM_CORNER=$(SRAM_CORNER_$*) $(call layout,flow/lane_partition/view.tcl,$(@D)/view_$*.log)
 
 # pictures of the placed and the routed partition
 image: $(PARTITION)/layout/place.png $(PARTITION)/final/final.png
@@ -283,7 +287,7 @@ sram-clock-lead: $(foreach corner,slow typ fast,$(SRAM_LEAD_DIR)/$(corner).log)
 $(SRAM_LEAD_DIR)/%.log: $(SRAM_LEAD_NETLIST) $(PARTITION)/final/final.spef scripts/sram_clock_lead.tcl
 	@mkdir -p $(@D)
 	NETLIST=$(SRAM_LEAD_NETLIST) SPEF=$(PARTITION)/final/final.spef SDC=$(PARTITION_SDC) CORNER=$* \
-	  CELL_LIB=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$*).lib \
+	  CELL_LIB=$(TIMING_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$*).lib \
 	  SRAM_LIB=$(KIT)/sg13g2_sram/lib/$(SRAM)_$(SRAM_CORNER_$*).lib LEAD="$(SRAM_LEAD_$*)" \
 	  sta -exit scripts/sram_clock_lead.tcl > $@.new 2>&1 || { grep -E "^(PASS|FAIL)" $@.new; exit 1; }
 	@mv $@.new $@
@@ -315,19 +319,18 @@ power-window-faults:
 # flat timing of the top with its partitions, each mode and corner a session
 FLAT := build/flat
 FLAT_TOP_NETLIST ?= build/meltwater/final/final.v
+FLAT_LIB_DIR ?= $(TIMING_LIB_DIR)
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
 .PHONY: flat-timing flat-timing-faults
 flat-timing: $(addprefix $(FLAT)/,$(addsuffix .log,$(FLAT_RUNS)))
 	@cat $^ | grep -E '^(PASS|FAIL) ' | tee $(FLAT)/summary.txt
 	@! grep -q '^FAIL' $(FLAT)/summary.txt
-# cells timed with the flow platform's copy of the kit's Liberty, as sign-off
-# times them (the partition's timing view says why)
 $(FLAT)/%.log: $(FLAT_TOP_NETLIST) $(PARTITION)/final/final.v \
   $(foreach corner,slow typ fast,build/meltwater/final/meltwater_$(corner).spef $(PARTITION)/final/lane_partition_$(corner).spef) \
   scripts/flat_timing.tcl constraints/meltwater_func.sdc constraints/meltwater_shift.sdc
 	@mkdir -p $(@D)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	MODE=$$mode CORNER=$$corner CELL_LIB=$(PLATFORM)/lib/sg13g2_stdcell_$(CELL_CORNER_$(word 2,$(subst _, ,$*))).lib \
+	MODE=$$mode CORNER=$$corner CELL_LIB=$(FLAT_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$(word 2,$(subst _, ,$*))).lib \
 	  SRAM_LIB=$(KIT)/sg13g2_sram/lib/$(SRAM)_$(SRAM_CORNER_$(word 2,$(subst _, ,$*))).lib \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=build/meltwater/final/meltwater_$$corner.spef \
 	  PARTITION_NETLIST=$(PARTITION)/final/final.v PARTITION_SPEF=$(PARTITION)/final/lane_partition_$$corner.spef REPORTS=$(@D)/reports \
@@ -436,3 +439,4 @@ signoff-sims:
 	$(MAKE) reset-x-faults $(SIGNOFF_TOP_NETLISTS)
 include flow/maps.mk
 include flow/handoff.mk
+include flow/library_update.mk

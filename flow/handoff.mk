@@ -7,9 +7,9 @@ HANDOFF_MODES := func shift
 
 # These read what the final stage wrote, and name no file that has a rule of
 # the layout, so that a hand-off never starts a stage of the flow.
-handoff_libs_lane_partition = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$1).lib \
+handoff_libs_lane_partition = $(TIMING_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$1).lib \
   $(KIT)/sg13g2_sram/lib/$(SRAM)_$(SRAM_CORNER_$1).lib
-handoff_libs_meltwater = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$1).lib \
+handoff_libs_meltwater = $(TIMING_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$1).lib \
   $(PARTITION)/views/lane_partition_$1.lib
 HANDOFF_LEFS_lane_partition := $(CELL_LEFS)
 HANDOFF_LEFS_meltwater := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -120,6 +120,7 @@ handoff_sources = $1.gds:build/$1/final/final.gds $1.lef:build/$1/views/$1.lef $
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call corner_spefs,$(level)) $(call handoff_sdcs,$(level))) \
   handoff-sdc-check $(HANDOFF_MAPS_TARGET)
 	@commit=$$(git rev-parse HEAD); changed=$$(git status --porcelain | wc -l); \
+	test -n "$(TIMING_LIB_REVISION)" || { echo "FAIL hand-off: no revision read from $(TIMING_LIB_DIR)"; exit 1; }; \
 	$(foreach level,$(HANDOFF_LEVELS),\
 	  out=$(HANDOFF)/$(level); mkdir -p $$out; \
 	  find $$out -mindepth 1 -maxdepth 1 ! -name maps -exec rm -rf {} +; \
@@ -139,6 +140,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call corner_spefs,$(level)) $(call 
 	    { echo "FAIL $(level) hand-off: the maps were drawn on '$(MAPS_DEF_$(level))', not on the final layout"; exit 1; }; \
 	  { echo "$(level) hand-off"; echo "commit $$commit"; \
 	    echo "final layout $$(sha256sum < build/$(level)/final/final.def | cut -c1-64) (build/$(level)/final/final.def)"; \
+	    echo "cell Liberty revision $(TIMING_LIB_REVISION) (the flow platform's copy of the kit's), which sign-off reads, in every timing view and constraint here"; \
 	    if [ $$changed -eq 0 ]; then echo "work tree clean"; \
 	    else echo "work tree not clean: $$changed paths differ from the commit"; git status --porcelain | sed 's/^/  /'; fi; \
 	    echo; ( cd $$out && find . -type f ! -name MANIFEST.txt | sed 's|^\./||' | sort | xargs sha256sum ); } > $$out/MANIFEST.txt; \

@@ -114,7 +114,7 @@ $(TOP)/views/view.sdc: $(TOP_SDC)
 	grep -v '^set_driving_cell' $< > $@
 $(TOP)/views/meltwater_%.lib: $(TOP)/final/final.def $(TOP)/final/meltwater_%.spef $(TOP)/views/view.sdc flow/meltwater/view.tcl
 	VIEW_DB=$(TOP)/final/final.odb VIEW_SPEF=$(TOP)/final/meltwater_$*.spef VIEW_SDC=$(TOP)/views/view.sdc VIEW=$@ CORNER=$* \
-	  CELL_CORNER=$(CELL_CORNER_$*) PARTITION_VIEW=build/lane_partition/views/lane_partition_$*.lib \
+	  CELL_LIB_DIR=$(TIMING_LIB_DIR) CELL_CORNER=$(CELL_CORNER_$*) PARTITION_VIEW=build/lane_partition/views/lane_partition_$*.lib \
 	  $(call layout,flow/meltwater/view.tcl,$(@D)/view_$*.log)
 
 # pictures of the placed and the routed top

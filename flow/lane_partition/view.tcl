@@ -6,12 +6,10 @@ set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
 # A view written with several corners loaded takes the slow clock-to-output at
-# every corner, which would hide hold misses at the top. The cells' timing is
-# the flow platform's copy of the kit's Liberty (revision 0.1.3), which sign-off
-# times the partition with; the kit's revision 0.1.4 read the table gate's
-# enable 0.27 ns slower, and a view from it bound the top's clock period to
-# 8.58 ns where the partition signs off at 8.51.
-read_liberty $platform/lib/sg13g2_stdcell_$::env(CELL_CORNER).lib
+# every corner, which would hide hold misses at the top. The cells' Liberty is
+# the one that sign-off reads (CELL_LIB_DIR, the flow platform's copy of the
+# kit's), so that every view handed off names one revision.
+read_liberty $::env(CELL_LIB_DIR)/sg13g2_stdcell_$::env(CELL_CORNER).lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_$::env(SRAM_CORNER).lib
 read_db $::env(VIEW_DB)
 

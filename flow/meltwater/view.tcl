@@ -1,11 +1,12 @@
 # timing view of the block, one corner a session
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $::env(THREADS)
 
-# a view written with several corners loaded takes the slow clock-to-output at
-# every corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$::env(CELL_CORNER).lib
+# A view written with several corners loaded takes the slow clock-to-output at
+# every corner, which would hide hold misses at the top. The cells' Liberty is
+# the one that sign-off reads (CELL_LIB_DIR, the flow platform's copy of the
+# kit's), so that every view handed off names one revision.
+read_liberty $::env(CELL_LIB_DIR)/sg13g2_stdcell_$::env(CELL_CORNER).lib
 read_liberty $::env(PARTITION_VIEW)
 read_db $::env(VIEW_DB)
 
