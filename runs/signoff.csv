@@ -42,16 +42,16 @@ meltwater,bench_peak_to_ns,36529
 meltwater,bench_pitch2_hits_per_kcycle,8000
 meltwater,bench_pitch4_hits_per_kcycle,4000
 meltwater,bench_random_hits_per_kcycle,11400
-meltwater,cell_area_um2,131762
+meltwater,cell_area_um2,132484
 meltwater,core_area_um2,659269
 meltwater,die_area_um2,5.77067e+06
 meltwater,excepted_endpoints,3526
 meltwater,exceptions,20
-meltwater,hold_slack_ns,0.040514
+meltwater,hold_slack_ns,0.10543
 meltwater,max_delays_ns,55.16
 meltwater,period_ns,8.51
-meltwater,power_mw,208.188
-meltwater,setup_slack_ns,0.253303
+meltwater,power_mw,208.063
+meltwater,setup_slack_ns,0.297314
 meltwater,synth_cells,5259
 meltwater,timed_endpoints,7268
-meltwater,wire_length_um,1.19575e+06
+meltwater,wire_length_um,1.22705e+06
