@@ -6,8 +6,9 @@ concrete cases through it: sizes against the floorplan, timing budgets across
 the boundary and the corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R9 come from that review, rows C1 to C4 from a second
 review of the revised specification, rows W1 to W3 from weaknesses found
-by reasoning while the Interface was written, and rows F1 to F6 from a review
-of the first full pass to GDS. A row whose covering run does
+by reasoning while the Interface was written, rows F1 to F6 from a review
+of the first full pass to GDS, and rows F7 to F10 from a review of the
+signed-off block before release. A row whose covering run does
 not exist yet says that it is open. Whether a run passes is shown by the
 sign-off report of its level.
 
@@ -266,3 +267,45 @@ sign-off report of its level.
      - The specification states the grid as built, with its reason and the IR
        and current-density figures that support it.
      - Specification, section Power grid and IR drop
+   * - F7
+     - The partition's configuration left the kit's extra rules out, so no
+       run had held the latch-up rules to the partitions, which are most of
+       the die, while the README called the partition clean under main and
+       extra rules.
+     - DRC claim with no run behind it
+     - The setting is removed from both configurations, and ``make
+       signoff`` runs the partition's DRC again without ``--release``,
+       which leaves the extra rules out over 10,000 cells. The top's wrong
+       comment on the setting is gone.
+     - step ``signoff-partition-drc`` (862 rules, no marker),
+       runs/partition_extra_rules.rst
+   * - F8
+     - The strip's first row cut, at x = 478 um, lay under a TopMetal1
+       strap, which had no via to the rails there (48 PDN-0110 warnings),
+       and the top's worst static drop sat in that segment.
+     - grid defect
+     - Every cut lies between the straps, found from the strap pattern that
+       the grid step lays, and the grid step fails unless each strap crosses
+       its rails whole with a via stack. On the old floorplan it fails.
+     - top grid step, sign-off ir and grid, runs/strip_cuts.rst
+   * - F9
+     - The top's hand-off timing views were written with the kit's Liberty
+       revision 0.1.4, while sign-off, flat timing and the partition's views
+       use revision 0.1.3, so an integrator would time one block with two
+       cell models.
+     - hand-off inconsistent
+     - Every hand-off view and constraint of both levels is written from the
+       Liberty that sign-off reads, whose revision the manifest names. A
+       library update's effect is timed on the final layouts.
+     - ``make handoff`` (manifest), ``make library-update``,
+       runs/library_update.rst
+   * - F10
+     - Laid out again with the new cuts, the top failed sign-off's load check
+       on two pins (321 fF of 300 and 608 fF of 600). The ECO's 15% load
+       margin only applied where the flow, on nominal capacitance, already
+       saw a limit broken, and sign-off reads 1.12 times that at the slow
+       corner.
+     - blocks sign-off
+     - Before the routed repair, each pin within 15% of its limit gets the
+       limit less 15%, in two passes so that new buffers count.
+     - sign-off electrical, runs/strip_cuts.rst

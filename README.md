@@ -82,7 +82,10 @@ the SRAM clock lead (`make sram-clock-lead`), strap and via current density
 (`make current-density`), the power window (`make power-window`), the scan
 shift simulation through every chain and the four-state reset simulation of
 both final netlists (`make scan-shift`, `make reset-x`), each with its bad
-inputs, and collects the hand-off views (`make handoff`). A whole run of each
+inputs, and collects the hand-off views (`make handoff`). It also runs the
+partition's DRC once more without the release bars (`make
+signoff-partition-drc`), because a release leaves the kit's extra rules out
+of a design of over 10,000 cells. A whole run of each
 level takes about half an hour on 15 cores with `-j 8`, the top's DRC with
 the kit's latch-up rules included. `make signoff SIGNOFF_RUN_FLAGS=--release`
 applies the release bars to both whole runs.
@@ -101,12 +104,12 @@ stand in `signoff/pending`, which is empty.
 |---|---|
 | GDS | `<level>.gds` (the top with the partitions drawn in) |
 | abstract | `<level>.lef` |
-| timing | `<level>_{slow,typ,fast}.lib`, each corner written in a session of its own |
+| timing | `<level>_{slow,typ,fast}.lib`, each corner written in a session of its own, with the cells timed by the flow platform's copy of the kit's Liberty, revision 0.1.3, which sign-off reads |
 | netlist | `<level>.v` |
 | parasitics | `<level>_{slow,typ,fast}.spef`, each corner's own extraction (`make corner-spef`) |
 | constraints | `<level>_{func,shift}.sdc`, written from the final layout and sourcing no other file |
 | IR drop and current maps | `maps/`, drawn by `make maps` |
-| manifest | `MANIFEST.txt`: the commit, whether the work tree was clean, and the sha256 of every file |
+| manifest | `MANIFEST.txt`: the commit, whether the work tree was clean, the cell Liberty revision, and the sha256 of every file |
 
 The corner parasitics come from one extraction of the final layout, scaled to
 each corner as sign-off derives its own (Integration notes, section Hand-off
@@ -130,7 +133,7 @@ or older than the final layout, or if the maps were drawn on another layout.
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing and final scripts of each level, the corner parasitics and the hand-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks: utilization and floorplan, scan chains, SRAM clock lead, flat timing, current density, power window, the corner parasitics against sign-off's, the hand-off SDC against the committed constraints |
+| `scripts/` | the project's own checks: utilization and floorplan, scan chains, SRAM clock lead, flat timing, current density, power window, the corner parasitics against sign-off's, the hand-off SDC against the committed constraints, each level's timing with another Liberty revision (`make library-update`) |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the runs table, the sign-off figures and the record of each run that decided something |
