@@ -428,13 +428,13 @@ window of ``test=workload``, in mode ``func``.
      - 1.25 x peak
      - Run
    * - ``meltwater``, sign-off power check
-     - 208.2 mW
+     - 208.1 mW
      -
-     - whole sign-off of the top, report of 2026-12-20 20:10 UTC
+     - whole sign-off of the top, report of 2026-12-20 23:42 UTC
    * - ``lane_partition``, sign-off power check
      - 50.32 mW
      -
-     - whole sign-off of the partition, report of 2026-12-20 19:42 UTC
+     - whole sign-off of the partition, report of 2026-12-20 23:15 UTC
    * - ``meltwater``, full-rate accumulation
      - 207.98 mW
      - 260 mW, 217 mA a rail at 1.2 V
@@ -451,8 +451,8 @@ register, and is the source of the figure at 1.25 x peak.
 
 The busiest tap is the west VSS tap at y = 588.78 um. The TopMetal2 strap
 that leaves it carries 38.5 mA at 1.0 x peak, the largest current of any VSS
-segment in the top's sign-off ir check (report of 2026-12-20 20:10 UTC). The
-busiest VDD tap is the east tap at y = 568.78 um, with 35.5 mA.
+segment in the top's sign-off ir check (report of 2026-12-20 23:42 UTC). The
+busiest VDD tap is the east tap at y = 568.78 um, with 35.4 mA.
 
 The 2% static drop allowed at 1.25 x peak is shared between the levels,
 since their drops add. Sign-off computes the drop at 1.0 x peak against the
@@ -469,29 +469,28 @@ locked limit, which is each share divided by 1.25.
    * - ``meltwater``
      - 1.2%
      - 0.96%
-     - 0.915%, 0.670%
-     - 2026-12-20 20:10 UTC
+     - 0.909%, 0.669%
+     - 2026-12-20 23:42 UTC
    * - ``lane_partition``
      - 0.8%
      - 0.64%
      - 0.058%, 0.037%
-     - 2026-12-20 19:42 UTC
+     - 2026-12-20 23:15 UTC
 
-The top's worst VDD node is a clock buffer at the west end of the strip,
-at (202.5, 97.8) um, and its worst VSS node is ``u_partition2``'s node at
-(2,363.7, 841.3) um.
+The top's worst VDD node is a clock buffer in the strip's first segment,
+at (432.1, 128.2) um, and its worst VSS node is ``u_partition2``'s node at
+(2,363.7, 841.3) um. The strip's VDD lies at 0.84 to 0.91% along its whole
+length, above the partitions' own VDD nodes (0.63 to 0.69%), so the top's
+VDD margin is thin everywhere in the strip, not at one spot.
 
 The maps at 1.25 x peak in the run record "IR-drop and current-density maps
-at 1.25 times peak" show a worst drop of 0.844% (VDD) and 0.853% (VSS) at
-the top and 0.0429% and 0.0400% in the partition, 0.90% for both levels
-together. They were drawn from the files of the partition's sign-off of
-12:28 UTC, on its layout before the 344-row rebuild, and of the top's run
-top-route-4, before the boundary-scan register, and have not been drawn
-again on the current layouts. On those layouts ``make current-density``
-found the worst current density at 21.9% of the DC limit in the partition
-and 28.8% at the top, both in Metal1, against 70% allowed, and the busiest
-tap's strap at 23.2% of its TopMetal2 limit at 1.25 x peak. It has not been
-run on the current sign-off files.
+at 1.25 times peak" are drawn from the files of the same two runs. They show
+a worst drop of 1.14% (VDD) and 0.837% (VSS) at the top and 0.0723% and
+0.0458% in the partition, 1.21% for both levels together against the 2%
+shared. ``make current-density`` finds the worst current density at 19.7% of
+the DC limit in the partition and 33.4% at the top, both in Metal1, against
+70% allowed, and the busiest tap's strap at 23.1% of its TopMetal2 limit, at
+1.25 x peak.
 
 Scan
 ----
@@ -645,7 +644,13 @@ written with them. The views are made as follows.
 
 * The timing views are written from the final layout at the slow
   (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
-  each in a session of its own, on that corner's parasitics.
+  each in a session of its own, on that corner's parasitics. The cells are
+  timed with the flow platform's copy of the kit's standard-cell Liberty,
+  revision 0.1.3, which sign-off reads, at both levels; ``MANIFEST.txt``
+  names the revision. The kit's revision 0.1.4 takes 0.171 ns from the
+  partition's worst path at the slow corner (run record "Timing with the
+  kit's Liberty revision 0.1.4"), so a library update needs that path
+  repaired before the block is signed off with it.
 * The parasitics of each corner come from one extraction of the final layout
   with the flow's rules and the kit's cut resistances. The kit's extraction
   rules are nominal only, so the capacitance is scaled by 1.12 at the slow
@@ -662,22 +667,18 @@ Known limitations
 -----------------
 
 Both levels pass their whole sign-off, the partition in the report of
-2026-12-20 19:42 UTC and the top in the report of 20:10 UTC, the top's DRC
-with the kit's extra rules included. ``signoff/pending`` has no open item.
-The top's DRC row was removed once the strip's rows were cut into segments
-and the latch-up rules finished with no marker (run record "Latch-up rules
-at the top").
+2026-12-20 23:15 UTC, with the kit's extra rules in its DRC, and the top in
+the report of 23:42 UTC, its DRC with the extra rules included as well.
+``signoff/pending`` has no open item.
 
 The following were not checked, or only in part:
 
-* ``make flat-timing``, ``make scan-shift``, ``make current-density``,
-  ``make maps`` and ``make handoff`` have not been run on the current
-  layouts (sections Power and IR drop, and Scan).
 * Flat timing and the sign-off timing apply no crosstalk.
 * Power leaves out glitches, because the workload's simulation has no cell
   delays, and is taken at the typical corner only.
-* The top's VDD drop, 0.915% at 1.0 x peak, is close to its 0.96% limit,
-  with the worst node at the west end of the strip.
+* The top's VDD drop, 0.909% at 1.0 x peak, is close to its 0.96% limit
+  along the whole strip. Its cause was not traced (run record "Strip row
+  cuts between the TopMetal1 straps").
 * The partition's setup margin rests on one placement, and no second seed
   was tried (run record "Partition outline at 52%").
 * Three surviving mutants at the top are argued equal to the design by
@@ -687,13 +688,12 @@ The following were not checked, or only in part:
   is left undefined, as IEEE 1149.1 allows. Sign-off lists those crossings
   as "other", which it does not verify.
 * The stricter antenna deck that counts only diodes was run once on the
-  top's GDS, with no marker (run record "Stricter antenna deck on the top").
-  It is not a step of the build, and the partition's GDS was not given it.
-* The partition's timing views are written with the flow platform's copy of
-  the kit's Liberty (revision 0.1.3), with which sign-off also times the
-  partition. The kit's revision 0.1.4 reads the parser's table gate enable
-  0.27 ns slower, and a partition view made from it bound the top's period
-  to 8.58 ns. The top's own views are written with the kit's Liberty.
+  top's GDS of an earlier layout, with no marker (run record "Stricter
+  antenna deck on the top"). It is not a step of the build, and the
+  partition's GDS was not given it.
+* The flow's synthesis, placement, clock trees and repairs time the cells
+  with the kit's Liberty, revision 0.1.4, while sign-off and every hand-off
+  view use revision 0.1.3.
 * Equivalence runs with unknown values in the RTL as don't-cares and without
   the rule that pairs registers by reset value.
 * The IDCODE manufacturer field is 0 until the chip integrator sets it.

@@ -41,11 +41,12 @@ maps-record`` copies the pictures of this record to ``runs/ir_map_*.png``.
 Final layout
 ------------
 
-The pictures in ``runs/`` are redrawn from the whole runs of commit
-``b011799`` (partition report 19:42 UTC, top report 20:10 UTC, both PASS),
-which the release reproduced. The sections after this one describe the first
-pass (partition of 348 rows, full-width strip rows), whose maps were drawn
-the same way.
+The pictures in ``runs/`` are redrawn from the whole runs recorded on
+2026-12-20 (partition report 23:15 UTC, top report 23:42 UTC, both PASS), on
+the layout with the strip's row cuts between the TopMetal1 straps (DEF
+sha256 ``9e99762b`` partition, ``fb710e6f`` top). The sections after this
+one describe the first pass (partition of 348 rows, full-width strip rows),
+whose maps were drawn the same way.
 
 .. list-table:: Worst figures at 1.25 x peak, final layout
    :header-rows: 1
@@ -70,24 +71,24 @@ the same way.
      - Metal1 cell pin
    * - ``meltwater``
      - VDD
-     - 1.14 % (13.72 mV)
-     - west end of the strip, (198.7, 98.3)
+     - 1.14 % (13.63 mV)
+     - strip, first segment, (433.9, 128.5)
      - 23.1 %
      - TopMetal2 at the east tap
    * - ``meltwater``
      - VSS
      - 0.837 % (10.04 mV)
      - ``u_partition2``
-     - 30.9 %
+     - 33.4 %
      - Metal1 rail at the west end of the strip
 
 The drops of the two levels add to 1.21 % at worst on VDD, against the 2 %
-shared at 1.25 times peak, but the top's own share is 1.2 %, so the top uses
-95 % of it. The whole strip is now higher than in the first pass (about 1.0
-to 1.14 % on VDD at 1.25 x), because its rows are cut into segments of at
-most 474.7 um (Latch-up rules at the top), so each segment's rails are fed
-only by the TopMetal1 straps that cross it, and the first cut lies under a
-strap. The grid was not changed for this in the release.
+shared at 1.25 times peak, and the top uses 95 % of its own 1.2 % share. The
+whole strip sits at 1.05 to 1.14 % on VDD at 1.25 x, above the partitions'
+VDD nodes (0.79 to 0.86 %), while its VSS lies at 0.45 to 0.66 %. Moving
+the row cuts off the straps changed these figures by under 0.02 points (run
+record "Strip row cuts between the TopMetal1 straps"), and the cause of the
+strip's VDD level was not traced.
 
 Sign-off run
 ------------

@@ -55,3 +55,8 @@ partition-344-2,15521,whole sign-off (SIGNOFF PASS),0.217 (sign-off),0.00,0.212 
 top-drc-segmented,5259,sign-off DRC with strip rows cut to 474.7 um,,,,,,,0 (latch-up part 1173 s),,top_latchup.rst
 top-whole-5,5259,whole sign-off (SIGNOFF PASS),0.253 (sign-off),0.00,0.442 (flow),,0.041,0,0,131762,top_latchup.rst
 flat-timing-6,64466,flat timing (release candidate),0.104 (func slow),0.00,,,0.043 (shift fast),,,,meltwater_route.rst
+partition-drc-extra,15521,sign-off DRC with the kit's extra rules (862 rules),,,,,,,0 (659 s),,partition_extra_rules.rst
+top-strap-cuts-1,5259,whole sign-off with cuts between straps (stopped: 2 load pins over at slow),0.297 (sign-off),0.00,0.418 (flow),,0.105,0,,,strip_cuts.rst
+partition-whole-7,15521,whole sign-off with extra rules (SIGNOFF PASS),0.217 (sign-off),0.00,,,0.111,0,0,293120,partition_extra_rules.rst
+top-whole-7,5259,whole sign-off with cuts between straps and tightened load limits (SIGNOFF PASS),0.297 (sign-off),0.00,0.418 (flow),,0.105,0,0,132484,strip_cuts.rst
+library-update-1,64466,timing with Liberty 0.1.4 on the final layouts (no layout change),-0.067 (partition func slow; 0.104 with 0.1.3),0.00,,,0.021 (top shift fast),,,,library_update.rst

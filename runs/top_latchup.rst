@@ -100,5 +100,6 @@ The profiles ran beside other jobs on a loaded machine (load average 15 to
 The first cut, at x = 478 um, falls under a TopMetal1 strap, which then has
 no via to the rails there (48 PDN-0110 warnings of the top's grid step). The
 top's worst static drop, 0.915% on VDD against its 0.96% share, now lies in
-that first segment, at the west end of the strip. The cuts were not moved
-between the straps to see how much of the drop that explains.
+that first segment, at the west end of the strip. The cuts have since been
+moved between the straps, which changed the drop by under 0.02 points (run
+record "Strip row cuts between the TopMetal1 straps").
