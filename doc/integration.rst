@@ -687,10 +687,10 @@ The following were not checked, or only in part:
 * A boundary-scan cell's capture of a pin that changes at the capture edge
   is left undefined, as IEEE 1149.1 allows. Sign-off lists those crossings
   as "other", which it does not verify.
-* The stricter antenna deck that counts only diodes was run once on the
-  top's GDS of an earlier layout, with no marker (run record "Stricter
-  antenna deck on the top"). It is not a step of the build, and the
-  partition's GDS was not given it.
+* The stricter antenna deck that counts only diodes was run on the top's
+  final GDS by hand, with no marker (run record "Stricter antenna deck on
+  the top"). It is not a step of the build, and the partition's GDS was not
+  given it.
 * The flow's synthesis, placement, clock trees and repairs time the cells
   with the kit's Liberty, revision 0.1.4, while sign-off and every hand-off
   view use revision 0.1.3.

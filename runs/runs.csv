@@ -60,3 +60,5 @@ top-strap-cuts-1,5259,whole sign-off with cuts between straps (stopped: 2 load p
 partition-whole-7,15521,whole sign-off with extra rules (SIGNOFF PASS),0.217 (sign-off),0.00,,,0.111,0,0,293120,partition_extra_rules.rst
 top-whole-7,5259,whole sign-off with cuts between straps and tightened load limits (SIGNOFF PASS),0.297 (sign-off),0.00,0.418 (flow),,0.105,0,0,132484,strip_cuts.rst
 library-update-1,64466,timing with Liberty 0.1.4 on the final layouts (no layout change),-0.067 (partition func slow; 0.104 with 0.1.3),0.00,,,0.021 (top shift fast),,,,library_update.rst
+strict-antenna-top-2,5259,stricter antenna deck on the final top GDS (one-off),,,,,,,0 (12 min),,strict_antenna.rst
+release-1.0,64466,clean make signoff of 8caf2fd with --release (16 of 16 steps; SIGNOFF PASS at both levels),0.217 partition / 0.297 top (sign-off),0.00,,,0.111 / 0.105,0,0,,README.md (Release 1.0)

@@ -22,6 +22,12 @@ drawn, not as abstracts.
        rows, partitions drawn in
      - 14 minutes, one thread
      - 0
+   * - ``strict-antenna-top-2``
+     - the top's final GDS with the strip's row cuts between the TopMetal1
+       straps (2026-12-21, GDS of the whole runs recorded on 2026-12-20),
+       partitions drawn in
+     - 12 minutes, one thread
+     - 0
 
-The report database held no item. The run is a one-off look, not a check
+The report databases held no item. The run is a one-off look, not a check
 that the build repeats, and the partition's own GDS was not given it.

@@ -18,47 +18,40 @@ each with its four SRAMs (yellow) in two facing pairs, the TopMetal2 grid over
 the die, and the top's own logic in the strip along the south edge, which
 faces the hub. Drawn from the GDS by `make top-picture`.*
 
-**Status: SIGNOFF PASS at both levels; the clean run that signs the block
-off, and release 1.0, are still to come.** Both levels give
-`SIGNOFF PASS` in their whole sign-off runs of commit `b011799`
-(`lane_partition` 29 checks, `meltwater` 30), whose figures stand in
-`runs/signoff.csv`. A release run of `make signoff` from a clean checkout of
-commit `eefc630` gave `SIGNOFF PASS` at both levels with the release bars and
-passed 14 of its 15 steps; the scan shift and reset simulations failed on a
-build fault, which is fixed. The block counts as signed off once one clean
-`make signoff` passes every step, and that run becomes release 1.0 (section
-Release 1.0).
+**Status: signed off, release 1.0.** A clean `make signoff` of commit
+`8caf2fd` (tag `v1.0`) passed all 16 of its steps, with `SIGNOFF PASS` at
+`lane_partition` (30 checks) and `meltwater` (31 checks) under the release
+bars, the partition's DRC with the kit's extra rules, every project check
+with its bad inputs, and the hand-off (section Release 1.0).
 
 ## Targets and results
 
 The last column names what measured each figure: a check of the `signoff`
 command, a testbench run, a project check (`make` target) or a run record in
-`runs/`. Sign-off figures come from the whole runs of commit `b011799`, which
-the release candidate run of `eefc630` reproduced exactly, and the project
-checks' from that run, except the scan shift and reset simulations, which
-were run on the same netlists after the fix.
+`runs/`. Every figure is that of the release run of commit `8caf2fd`,
+whose sign-off figures equal the whole runs recorded in `runs/signoff.csv`.
 
 | Target | Limit | `lane_partition` | `meltwater` | Run |
 |---|---|---|---|---|
-| Setup slack, slow corner, 5% OCV | at least 0 | func +0.217 ns, shift +9.42 ns | func +0.253 ns, shift +0.652 ns | sign-off slack |
-| Hold slack, every corner | at least 0 | +0.111 ns (fast) | +0.107 ns func, +0.041 ns shift (fast) | sign-off slack |
-| Setup and hold, flat across the hierarchy | at least 0 | | setup +0.104 ns (func slow), hold +0.043 ns (shift fast); across the partition boundary at least +3.09 ns setup, +0.28 ns hold | `make flat-timing` |
-| Clock slew at registers, typical | at most 150 ps | 71 ps | 75 ps | sign-off clocks |
-| Static IR drop at 1.0 x peak (2% at 1.25 x, shared) | 0.64% partition, 0.96% top | 0.058% | 0.915% (VDD, west end of the strip) | sign-off ir, runs/ir_maps.rst |
-| Strap and via current density at 1.25 x peak | under 70% of the DC limit | 19.7% | 30.9% | `make current-density` |
-| Peak power window | heavier of accumulation and March B | accumulation: 50.3 mW (March B 18.7 mW) | accumulation: 208.2 mW (March B 81.4 mW) | sign-off power, `make power-window` |
-| DRC (kit's main and extra rules), LVS, antennas, routing | no marker | clean | clean; latch-up rules included, 25 minutes | sign-off drc, lvs, antenna, routing; runs/top_latchup.rst |
+| Setup slack, slow corner, 5% OCV | at least 0 | func +0.217 ns, shift +9.42 ns | func +0.297 ns, shift +0.457 ns | sign-off slack |
+| Hold slack, every corner | at least 0 | +0.111 ns (fast) | +0.105 ns func and shift (fast) | sign-off slack |
+| Setup and hold, flat across the hierarchy | at least 0 | | setup +0.104 ns (func slow), hold +0.105 ns (fast); across the partition boundary at least +2.94 ns setup, +0.28 ns hold | `make flat-timing` |
+| Clock slew at registers, typical | at most 150 ps | 71 ps | 78 ps | sign-off clocks |
+| Static IR drop at 1.0 x peak (2% at 1.25 x, shared) | 0.64% partition, 0.96% top | 0.058% | 0.909% (VDD, along the strip) | sign-off ir, runs/strip_cuts.rst |
+| Strap and via current density at 1.25 x peak | under 70% of the DC limit | 19.7% | 33.4% | `make current-density` |
+| Peak power window | heavier of accumulation and March B | accumulation: 50.3 mW (March B 18.6 mW) | accumulation: 208.1 mW (March B 81.2 mW) | sign-off power, `make power-window` |
+| DRC (kit's main and extra rules), LVS, antennas, routing | no marker | clean; main rules in the release run (16 minutes), all 862 rules in a run of their own (10 minutes) | clean; all rules, 29 minutes | sign-off drc, lvs, antenna, routing; `make signoff-partition-drc`; runs/partition_extra_rules.rst |
 | Stricter antenna deck (diodes only) | no marker | | clean | runs/strict_antenna.rst |
 | March B on every bank, TAP and boundary scan, final netlist | pass | pass, with planted SRAM faults found | pass | sign-off gatesim |
 | Scan shift through every chain, final netlist | every chain gives the pattern back | 4 chains of 539 | 16 x 539, 706, 108 | `make scan-shift` |
 | No control output unknown after reset, four-state | none | 9 outputs known | 11 outputs known | `make reset-x` |
-| SRAM clock lead | 0.3 to 0.8 ns slow, positive elsewhere | 0.44 to 0.62 ns slow, 0.29 to 0.37 typ, 0.20 to 0.25 fast | | `make sram-clock-lead` |
+| SRAM clock lead | 0.3 to 0.8 ns slow, positive elsewhere | 0.42 to 0.61 ns slow, 0.28 to 0.37 typ, 0.20 to 0.25 fast | | `make sram-clock-lead` |
 | Throughput, evenly spread frames | at least 15,500 hits per 1,000 cycles | | 15,917 | `test=workload` |
 | Hit landing without conflicts, every hit | within 18 core cycles | | 16 at worst (latency, workload and random runs) | bench monitor, `FIGURE landing_every_hit_worst_cycles` |
 | Cells | 32,000 partition, 24,000 top (twice the estimates) | 15,521 | 5,259 of its own | sign-off size |
 | Outline | die area goals of the locked limits | 909.6 x 1,315.44 um, 51.9% at the floorplan | 3,798.24 x 1,519.30 um, strip 15.0% | sign-off goals, runs/outline_trial.rst |
 | Coverage of the RTL | 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off coverage |
-| Testbench mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 29 of 30, 17 of 20 | sign-off mutants, runs/mutant_survivors.rst |
+| Testbench mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 by the top's bench, which binds at a release (28 with the partition's own bench), 20 of 20 | 29 of 30, 17 of 20 | sign-off mutants, runs/mutant_survivors.rst |
 
 ## Building and testing
 
@@ -152,27 +145,38 @@ Changes since the freeze:
 
 ## Release 1.0
 
-Release 1.0 is to be a run of `make -j3 signoff SIGNOFF_RUN_FLAGS="--release
--j 8"` from a clean checkout, which rebuilds both levels to GDS and their
-views, runs both whole sign-offs with the release bars (no open item
-allowed), every project check with its bad inputs, and `make handoff`; the
-commit that it runs on is then tagged `v1.0`. It has not been tagged yet.
+Release 1.0 is commit `8caf2fd`, tagged `v1.0`. It was made by a run of
 
-The candidate run of commit `eefc630`:
+    make -j3 signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4
+
+from a clean checkout, on 2026-12-20 from 23:50 UTC, in 108 minutes. It
+rebuilt both levels to GDS and their views, ran both whole sign-offs with
+the release bars (no open item allowed), every project check with its bad
+inputs, and `make handoff`, and ended with `signoff: 16 passed, 0 failed`.
+`make ci` passes on the same commit.
 
 | Step | Result |
 |---|---|
-| both levels built from the clean checkout | same figures as the recorded whole runs |
-| whole sign-off of `lane_partition`, `--release` | `SIGNOFF PASS`, 30 checks (the record included) |
-| whole sign-off of `meltwater`, `--release` | `SIGNOFF PASS`, 31 checks, DRC with the latch-up rules |
+| both levels built from the clean checkout | the same figures as the whole runs in `runs/signoff.csv` (sign-off's record check) |
+| whole sign-off of `lane_partition`, `--release` | `SIGNOFF PASS`, 30 checks; the release leaves the kit's extra rules out at this size |
+| the partition's DRC without the release bars | 862 rules including the extra ones, no marker, 10 minutes |
+| whole sign-off of `meltwater`, `--release` | `SIGNOFF PASS`, 31 checks, DRC with the extra rules |
 | SRAM clock lead, flat timing, current density, power window, each with its bad inputs | pass |
-| `make handoff`, the hand-off SDC check and the map check with their bad inputs | pass |
-| scan shift and four-state reset of both final netlists | failed: the simulation file list lacked the package that the SRAM model logs its writes into, and two bad netlists of the scan shift check named a clock net and a chain tail that the 344-row layout no longer has |
+| scan shift and four-state reset of both final netlists, with their bad netlists | pass: 4 and 18 chains give the pattern back, 9 and 11 control outputs known after reset, every bad netlist fails |
+| `make handoff`, the hand-off SDC check and the map check with their bad inputs | pass; the hand-off SDC check 46 of 46; each manifest lists 20 files, commit `8caf2fd`, work tree clean, final DEF sha256 `9e99762b` (`lane_partition`) and `fb710e6f` (`meltwater`) |
 
-Both faults are fixed in the build and the test inputs, and the simulations
-then passed on the same netlists (4 and 18 chains, 9 and 11 outputs known,
-every bad netlist failing). Nothing stands in `signoff/pending`; the known
-limitations are listed under "Not checked, or only in part" below.
+The run's verdict lines:
+
+    SIGNOFF PASS lane_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    partition drc with the extra rules: pass, ran 862 KLayout rules; markers in build/signoff/lane_partition.drc/drc
+    SIGNOFF PASS meltwater: 31 passed; not applicable: frozen, rebuilt, faults
+    handoff-sdc-check: 46 passed, 0 failed
+    signoff: 16 passed, 0 failed
+
+Both manifests name the cell Liberty revision 0.1.3, which sign-off and
+every timing view and constraint of the hand-off use. Nothing stands in
+`signoff/pending`. The known limitations are listed under "Not checked, or
+only in part" below.
 
 ## Closed and open
 
@@ -185,19 +189,21 @@ extraction to GDS and their hand-off views; the whole sign-off of both levels;
 flat timing, the SRAM clock lead, current density, the power window, the scan
 shift and four-state reset simulations of both final netlists; the IR and
 current maps at 1.25 times peak, the corner parasitics and the stand-alone
-hand-off constraints.
+hand-off constraints; the partition's DRC with the kit's extra rules; the
+strip's row cuts between the TopMetal1 straps, with a grid check that fails
+on a strap that misses its rails; one Liberty revision in every hand-off
+view, and the timing of a library update (`make library-update`).
 
-Open: nothing stands in `signoff/pending`. Release 1.0 (its clean run and the
-`v1.0` tag) is still to be made.
+Open: nothing stands in `signoff/pending`, and release 1.0 is made.
 
 Not checked, or only in part:
 
 * Flat timing and the sign-off timing apply no crosstalk.
 * Power leaves out glitches (no cell delays in the workload's simulation).
-* The top's static drop, 0.915% at 1.0 times peak, is close to its 0.96%
-  share. The worst spot is at the west end of the strip, where the AHB-Lite
-  logic and its boundary-scan cells sit, one row segment from the nearest
-  supply (runs/ir_maps.rst).
+* The top's static drop, 0.909% at 1.0 times peak, is close to its 0.96%
+  share along the whole strip, whose VDD lies above the partitions' own
+  nodes. Moving the row cuts off the TopMetal1 straps changed it by under
+  0.02 points, and its cause is not traced (runs/strip_cuts.rst).
 * The partition's setup margin came back on one placement, with no second
   seed tried (runs/outline_trial.rst).
 * Three mutant survivors at the top (a clock gate's test enable inverted, an
@@ -207,16 +213,15 @@ Not checked, or only in part:
 * The boundary-scan capture of pins that change at the capture edge is left
   undefined, as IEEE 1149.1 allows; sign-off lists those crossings as
   "other", which it does not verify.
-* The stricter antenna deck is a one-off run on the top's GDS, not a step of
-  `make signoff`.
+* The stricter antenna deck is run by hand on the top's GDS, not as a step of
+  `make signoff` (runs/strict_antenna.rst).
 * The IDCODE manufacturer field is left 0 for the integrator.
-* The flow's synthesis, placement, clock trees and repairs, and the top's
-  own timing views, time the cells with the kit's Liberty (revision 0.1.4);
-  sign-off, the partition's timing views and flat timing use the flow
-  platform's copy (revision 0.1.3), which reads the partition's worst path
-  0.27 ns faster.
-* The strip's first row cut, at x = 478 um, falls under a TopMetal1 strap,
-  which then has no via to the rails (runs/top_latchup.rst); it probably
-  adds to the drop at the west end of the strip.
+* The flow's synthesis, placement, clock trees and repairs time the cells
+  with the kit's Liberty, revision 0.1.4, while sign-off, flat timing and
+  every hand-off view use the flow platform's copy, revision 0.1.3. Timed
+  with 0.1.4, the partition's worst path, the parser's table gate enable,
+  loses 0.171 ns, enough to miss at the slow corner in the project's own
+  timing (runs/library_update.rst), so a library update needs that path
+  repaired first.
 * Equivalence runs with unknown values in the RTL as don't-cares and without
   the rule that pairs registers by reset value (tools/README.rst).
