@@ -78,10 +78,11 @@ both final netlists (`make scan-shift`, `make reset-x`), each with its bad
 inputs, and collects the hand-off views (`make handoff`). It also runs the
 partition's DRC once more without the release bars (`make
 signoff-partition-drc`), because a release leaves the kit's extra rules out
-of a design of over 10,000 cells. A whole run of each
-level takes about half an hour on 15 cores with `-j 8`, the top's DRC with
-the kit's latch-up rules included. `make signoff SIGNOFF_RUN_FLAGS=--release`
-applies the release bars to both whole runs.
+of a design of over 10,000 cells. A whole run of each level takes about
+half an hour on 15 cores with `-j 8`, its DRC with the kit's extra rules
+included, and `make signoff` takes about two hours.
+`make signoff SIGNOFF_RUN_FLAGS=--release` applies the release bars to both
+whole runs.
 
 The build needs the installed tools named in `tools/README.rst`, the IHP
 SG13G2 process kit at `$PDK_ROOT`, OpenROAD and OpenSTA for pictures and the
