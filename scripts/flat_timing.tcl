@@ -6,9 +6,6 @@ read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design meltwater
 
-set ::clock_tree_built 1
-read_sdc constraints/meltwater_$::env(MODE).sdc
-set_propagated_clock [all_clocks]
 read_spef $::env(TOP_SPEF)
 set partitions [lsort [lmap cell [get_cells * -filter "ref_name == lane_partition"] { get_full_name $cell }]]
 if {[llength $partitions] != 4} {
@@ -18,6 +15,12 @@ if {[llength $partitions] != 4} {
 foreach partition $partitions {
   read_spef -path $partition $::env(PARTITION_SPEF)
 }
+
+# The SDC's at_mean_arrival picks its reference register from the arrivals at
+# the time it is read, so every level's parasitics must be in place first.
+set ::clock_tree_built 1
+read_sdc constraints/meltwater_$::env(MODE).sdc
+set_propagated_clock [all_clocks]
 
 # every register of both levels, clocked through both trees
 set name $::env(MODE)_$::env(CORNER)

@@ -4,11 +4,13 @@ foreach lib $::env(LIBS) {
 }
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
+read_spef $::env(SPEF)
 
+# The SDC's at_mean_arrival picks its reference register from the arrivals at
+# the time it is read, so the parasitics must be in place first.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 set name $::env(NAME)
 set setup [sta::worst_slack -max]
