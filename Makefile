@@ -30,7 +30,7 @@ FORCE:
 
 PHONY_STAGES := cts route eco final views
 .PHONY: $(PHONY_STAGES) synth floorplan place checks equiv early early-partition early-top check-floorplan \
-  image views-early widths ci ci-bench ci-partition-bench model-check ci-flow check-floorplan-faults checks-faults clean-partition FORCE
+  image views-early widths ci ci-bench ci-partition-bench ci-release-lock model-check ci-flow check-floorplan-faults checks-faults clean-partition FORCE
 
 synth: $(PARTITION)/synth/netlist.v
 floorplan: $(PARTITION)/layout/floorplan.def
@@ -128,6 +128,18 @@ SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 # sign-off reads, in flat timing and in every timing view handed off.
 TIMING_LIB_DIR := $(PLATFORM)/lib
 TIMING_LIB_REVISION = $(shell sed -n 's/.*revision : "\$$Revision: *\([0-9.]*\) *\$$".*/\1/p' $(TIMING_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_slow).lib)
+
+# The released design, which sign-off, the project's checks and the hand-off
+# judge: release 1.1, the layouts of release 1.0 after the library update's
+# ECO (flow/eco.mk), timed with the kit's own cell Liberty.
+RELEASE_FINAL_lane_partition := $(PARTITION)/eco
+RELEASE_FINAL_meltwater := build/meltwater/eco
+RELEASE_VIEWS_lane_partition := $(PARTITION)/eco/views
+RELEASE_VIEWS_meltwater := build/meltwater/eco/views
+RELEASE_SIGNOFF_lane_partition := lane_partition_library_update
+RELEASE_SIGNOFF_meltwater := meltwater_library_update
+RELEASE_LIB_DIR := $(KIT)/sg13g2_stdcell/lib
+RELEASE_LIB_REVISION = $(shell sed -n 's/.*revision : "\$$Revision: *\([0-9.]*\) *\$$".*/\1/p' $(RELEASE_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_slow).lib)
 CELL_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 $(PARTITION)/final/final.gds: $(PARTITION)/final/final.def flow/common/stream.py
@@ -177,6 +189,10 @@ ci-bench:
 ci-partition-bench:
 	$(SIGNOFF) run signoff/lane_partition.toml --only lock,design,bench,coverage --out build/signoff/lane_partition.ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+# the locked limits of the released design's configurations
+ci-release-lock:
+	$(foreach level,lane_partition meltwater,$(SIGNOFF) run signoff/$(RELEASE_SIGNOFF_$(level)).toml --only lock \
+	  --out build/signoff/$(RELEASE_SIGNOFF_$(level)).ci;)
 
 # the reference model decodes what it encodes, and rejects a corrupted stream
 model-check:
@@ -185,7 +201,7 @@ model-check:
 	  echo "model check passed a corrupted stream"; exit 1; fi
 
 # every step runs, and the last line counts them
-CI_STEPS := model-check ci-bench ci-partition-bench ci-flow check-floorplan-faults checks-faults
+CI_STEPS := model-check ci-bench ci-partition-bench ci-release-lock ci-flow check-floorplan-faults checks-faults
 ci:
 	@mkdir -p build
 	@passed=0; failed=0; \
@@ -279,19 +295,21 @@ scan-shift-faults reset-x-faults: $(SIM_NETLISTS)
 SRAM_LEAD_slow := 0.3 0.8
 SRAM_LEAD_typ := positive
 SRAM_LEAD_fast := positive
-SRAM_LEAD_NETLIST ?= $(PARTITION)/final/final.v
+SRAM_LEAD_NETLIST ?= $(RELEASE_FINAL_lane_partition)/final.v
+SRAM_LEAD_SPEF ?= $(RELEASE_FINAL_lane_partition)/final.spef
+SRAM_LEAD_LIB_DIR ?= $(RELEASE_LIB_DIR)
 SRAM_LEAD_DIR ?= build/sram_clock_lead
 .PHONY: sram-clock-lead sram-clock-lead-faults
 sram-clock-lead: $(foreach corner,slow typ fast,$(SRAM_LEAD_DIR)/$(corner).log)
 	@grep -h "^corner" $^
-$(SRAM_LEAD_DIR)/%.log: $(SRAM_LEAD_NETLIST) $(PARTITION)/final/final.spef scripts/sram_clock_lead.tcl
+$(SRAM_LEAD_DIR)/%.log: $(SRAM_LEAD_NETLIST) $(SRAM_LEAD_SPEF) scripts/sram_clock_lead.tcl
 	@mkdir -p $(@D)
-	NETLIST=$(SRAM_LEAD_NETLIST) SPEF=$(PARTITION)/final/final.spef SDC=$(PARTITION_SDC) CORNER=$* \
-	  CELL_LIB=$(TIMING_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$*).lib \
+	NETLIST=$(SRAM_LEAD_NETLIST) SPEF=$(SRAM_LEAD_SPEF) SDC=$(PARTITION_SDC) CORNER=$* \
+	  CELL_LIB=$(SRAM_LEAD_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$*).lib \
 	  SRAM_LIB=$(KIT)/sg13g2_sram/lib/$(SRAM)_$(SRAM_CORNER_$*).lib LEAD="$(SRAM_LEAD_$*)" \
 	  sta -exit scripts/sram_clock_lead.tcl > $@.new 2>&1 || { grep -E "^(PASS|FAIL)" $@.new; exit 1; }
 	@mv $@.new $@
-sram-clock-lead-faults: $(PARTITION)/final/final.v
+sram-clock-lead-faults: $(RELEASE_FINAL_lane_partition)/final.v
 	@for fault in tests/cases/sram_clock_lead/*.sed; do \
 	  expected=$$(sed -n 's/^# fails: //p' $$fault); \
 	  mkdir -p build/sram_clock_lead_fault; sed -f $$fault $< > build/sram_clock_lead_fault/final.v; \
@@ -306,40 +324,43 @@ sram-clock-lead-faults: $(PARTITION)/final/final.v
 # power of each level over the steady windows of full-rate accumulation and
 # of BIST on all banks; the sign-off configurations must name the heavier
 .PHONY: power-window power-window-faults
-power-window: $(PARTITION)/final/final.gds build/meltwater/final/final.gds
-	$(PYTHON) scripts/power_window.py --out build/power_window --chosen workload | tee build/power_window.txt
+POWER_WINDOW_CONFIGURATIONS := $(foreach level,lane_partition meltwater,--configuration $(level)=signoff/$(RELEASE_SIGNOFF_$(level)).toml)
+power-window: $(RELEASE_FINAL_lane_partition)/final.gds $(RELEASE_FINAL_meltwater)/final.gds
+	$(PYTHON) scripts/power_window.py --out build/power_window --chosen workload $(POWER_WINDOW_CONFIGURATIONS) | tee build/power_window.txt
 
 # the reports of power-window, read as if the configurations named the BIST window
 power-window-faults:
-	@if $(PYTHON) scripts/power_window.py --out build/power_window --chosen bist --reports > build/power_window_fault.txt; then \
+	@if $(PYTHON) scripts/power_window.py --out build/power_window --chosen bist --reports $(POWER_WINDOW_CONFIGURATIONS) > build/power_window_fault.txt; then \
 	  echo "the BIST window passed as the peak"; exit 1; fi
 	@grep "^FAIL sign-off's power window is test=bist" build/power_window_fault.txt
 
 
 # flat timing of the top with its partitions, each mode and corner a session
 FLAT := build/flat
-FLAT_TOP_NETLIST ?= build/meltwater/final/final.v
-FLAT_LIB_DIR ?= $(TIMING_LIB_DIR)
+FLAT_TOP_DIR ?= $(RELEASE_FINAL_meltwater)
+FLAT_PARTITION_DIR ?= $(RELEASE_FINAL_lane_partition)
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/final.v
+FLAT_LIB_DIR ?= $(RELEASE_LIB_DIR)
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
 .PHONY: flat-timing flat-timing-faults
 flat-timing: $(addprefix $(FLAT)/,$(addsuffix .log,$(FLAT_RUNS)))
 	@cat $^ | grep -E '^(PASS|FAIL) ' | tee $(FLAT)/summary.txt
 	@! grep -q '^FAIL' $(FLAT)/summary.txt
-$(FLAT)/%.log: $(FLAT_TOP_NETLIST) $(PARTITION)/final/final.v \
-  $(foreach corner,slow typ fast,build/meltwater/final/meltwater_$(corner).spef $(PARTITION)/final/lane_partition_$(corner).spef) \
+$(FLAT)/%.log: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_DIR)/final.v \
+  $(foreach corner,slow typ fast,$(FLAT_TOP_DIR)/meltwater_$(corner).spef $(FLAT_PARTITION_DIR)/lane_partition_$(corner).spef) \
   scripts/flat_timing.tcl constraints/meltwater_func.sdc constraints/meltwater_shift.sdc
 	@mkdir -p $(@D)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	MODE=$$mode CORNER=$$corner CELL_LIB=$(FLAT_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$(word 2,$(subst _, ,$*))).lib \
 	  SRAM_LIB=$(KIT)/sg13g2_sram/lib/$(SRAM)_$(SRAM_CORNER_$(word 2,$(subst _, ,$*))).lib \
-	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=build/meltwater/final/meltwater_$$corner.spef \
-	  PARTITION_NETLIST=$(PARTITION)/final/final.v PARTITION_SPEF=$(PARTITION)/final/lane_partition_$$corner.spef REPORTS=$(@D)/reports \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_DIR)/meltwater_$$corner.spef \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_DIR)/final.v PARTITION_SPEF=$(FLAT_PARTITION_DIR)/lane_partition_$$corner.spef REPORTS=$(@D)/reports \
 	  sta -exit scripts/flat_timing.tcl > $@.new 2>&1 || true
 	@grep -qE '^(PASS|FAIL) $*:' $@.new || { tail -5 $@.new; echo "FAIL $*: no result"; exit 1; }
 	@mv $@.new $@
 
 # each bad netlist under tests/cases/flat_timing must fail the named run
-flat-timing-faults: build/meltwater/final/final.v
+flat-timing-faults: $(FLAT_TOP_NETLIST)
 	@for fault in tests/cases/flat_timing/*.sed; do \
 	  expected=$$(sed -n 's/^# fails: //p' $$fault); \
 	  mkdir -p build/flat_fault; sed -f $$fault $< > build/flat_fault/final.v; \
@@ -353,12 +374,12 @@ DENSITY := build/current_density
 DENSITY_CELLS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 # Sign-off's own copy of the layout is read, because the final stage can be
 # run again after sign-off and its DEF then no longer matches the current files.
-DENSITY_IR_lane_partition ?= build/signoff/lane_partition/ir
-DENSITY_DEF_lane_partition ?= build/signoff/lane_partition/layout/final.def
+DENSITY_IR_lane_partition ?= build/signoff/$(RELEASE_SIGNOFF_lane_partition)/ir
+DENSITY_DEF_lane_partition ?= build/signoff/$(RELEASE_SIGNOFF_lane_partition)/layout/final.def
 DENSITY_CELLS_lane_partition ?= $(DENSITY_CELLS)
-DENSITY_IR_meltwater ?= build/signoff/meltwater/ir
-DENSITY_DEF_meltwater ?= build/signoff/meltwater/layout/final.def
-DENSITY_CELLS_meltwater ?= $(DENSITY_CELLS) $(PARTITION)/views/lane_partition.lef
+DENSITY_IR_meltwater ?= build/signoff/$(RELEASE_SIGNOFF_meltwater)/ir
+DENSITY_DEF_meltwater ?= build/signoff/$(RELEASE_SIGNOFF_meltwater)/layout/final.def
+DENSITY_CELLS_meltwater ?= $(DENSITY_CELLS) $(RELEASE_VIEWS_lane_partition)/lane_partition.lef
 DENSITY_FAULT_LEVEL ?= lane_partition
 current_density = $(PYTHON) scripts/current_density.py --lef $(PLATFORM)/lef/sg13g2_tech.lef \
   $(addprefix --cells ,$(DENSITY_CELLS_$1)) --def $(DENSITY_DEF_$1) --scale 1.25 --limit 0.70 \
@@ -393,8 +414,8 @@ current-density-faults:
 # every level from a clean checkout to GDS and views, the whole sign-off of
 # each level, then the project's own checks; every step runs, and the last
 # line counts them
-SIGNOFF_NETLISTS := NETLIST=$(PARTITION)/final/final.v
-SIGNOFF_TOP_NETLISTS := LEVEL=meltwater NETLIST=build/meltwater/final/final.v PARTITION_NETLIST=$(PARTITION)/final/final.v
+SIGNOFF_NETLISTS := NETLIST=$(RELEASE_FINAL_lane_partition)/final.v
+SIGNOFF_TOP_NETLISTS := LEVEL=meltwater NETLIST=$(RELEASE_FINAL_meltwater)/final.v PARTITION_NETLIST=$(RELEASE_FINAL_lane_partition)/final.v
 SIGNOFF_STEPS := signoff-build signoff-partition signoff-partition-drc signoff-top sram-clock-lead sram-clock-lead-faults flat-timing \
   flat-timing-faults current-density current-density-faults power-window power-window-faults signoff-sims \
   handoff handoff-sdc-check-faults maps-faults
@@ -413,16 +434,18 @@ signoff:
 signoff-build:
 	$(MAKE) final views image
 	$(MAKE) top-final top-gds top-views top-image
+	$(MAKE) partition-eco partition-eco-views
+	$(MAKE) top-eco top-eco-views eco-image
 signoff-partition:
-	$(SIGNOFF) run signoff/lane_partition.toml $(SIGNOFF_RUN_FLAGS)
+	$(SIGNOFF) run signoff/$(RELEASE_SIGNOFF_lane_partition).toml $(SIGNOFF_RUN_FLAGS)
 signoff-top:
-	$(SIGNOFF) run signoff/meltwater.toml $(SIGNOFF_RUN_FLAGS)
+	$(SIGNOFF) run signoff/$(RELEASE_SIGNOFF_meltwater).toml $(SIGNOFF_RUN_FLAGS)
 # A release leaves the kit's extra rules out of a design of over 10,000 cells,
 # so the partition's DRC runs again with them, outside the release.
-PARTITION_DRC := build/signoff/lane_partition.drc
+PARTITION_DRC := build/signoff/$(RELEASE_SIGNOFF_lane_partition).drc
 SIGNOFF_DRC_JOBS ?= 8
 signoff-partition-drc:
-	$(SIGNOFF) run signoff/lane_partition.toml --only drc -j $(SIGNOFF_DRC_JOBS) --out $(PARTITION_DRC)
+	$(SIGNOFF) run signoff/$(RELEASE_SIGNOFF_lane_partition).toml --only drc -j $(SIGNOFF_DRC_JOBS) --out $(PARTITION_DRC)
 	@$(PYTHON) -c 'import json, sys; drc = json.load(open(sys.argv[1]))["checks"]["drc"]; \
 	  notes = " ".join(drc.get("notes", [])); \
 	  sys.exit("partition drc: " + drc["status"] + ", " + notes) if drc["status"] != "pass" or "not run" in notes else \
@@ -440,3 +463,4 @@ signoff-sims:
 include flow/maps.mk
 include flow/handoff.mk
 include flow/library_update.mk
+include flow/eco.mk

@@ -7,24 +7,28 @@ HANDOFF_MODES := func shift
 
 # These read what the final stage wrote, and name no file that has a rule of
 # the layout, so that a hand-off never starts a stage of the flow.
-handoff_libs_lane_partition = $(TIMING_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$1).lib \
+# The hand-off is of the released design (RELEASE_* in the Makefile).
+handoff_libs_lane_partition = $(RELEASE_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$1).lib \
   $(KIT)/sg13g2_sram/lib/$(SRAM)_$(SRAM_CORNER_$1).lib
-handoff_libs_meltwater = $(TIMING_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$1).lib \
-  $(PARTITION)/views/lane_partition_$1.lib
+handoff_libs_meltwater = $(RELEASE_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$1).lib \
+  $(RELEASE_VIEWS_lane_partition)/lane_partition_$1.lib
 HANDOFF_LEFS_lane_partition := $(CELL_LEFS)
 HANDOFF_LEFS_meltwater := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(PARTITION)/views/lane_partition.lef
-corner_spefs = $(foreach corner,$(HANDOFF_CORNERS),build/$1/final/$1_$(corner).spef)
-handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),build/$1/final/$1_$(mode).sdc)
+  $(RELEASE_VIEWS_lane_partition)/lane_partition.lef
+# $(call level_spefs,folder,level)
+level_spefs = $(foreach corner,$(HANDOFF_CORNERS),$1/$2_$(corner).spef)
+corner_spefs = $(call level_spefs,$(RELEASE_FINAL_$1),$1)
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(RELEASE_FINAL_$1)/$1_$(mode).sdc)
 
 .PHONY: corner-spef spef-compare handoff-sdc handoff-sdc-check handoff-sdc-check-faults handoff
 
-# corner parasitics
+# corner parasitics of release 1.0's final layouts, which its views read; the
+# released design's come from flow/eco.mk
 # One extraction with the flow's rules and the kit's cut resistances, scaled
 # to each corner as sign-off scales its own.
 corner-spef: $(foreach level,$(HANDOFF_LEVELS),$(call corner_spefs,$(level)))
 define corner_parasitics
-$(call corner_spefs,$1) &: build/$1/final/final.def flow/common/extract_corners.tcl
+$(call level_spefs,build/$1/final,$1) &: build/$1/final/final.def flow/common/extract_corners.tcl
 	LEVEL=$1 DB=build/$1/final/final.odb OUT=build/$1/final \
 	  $$(call layout,flow/common/extract_corners.tcl,build/$1/final/extract_corners.log)
 endef
@@ -37,9 +41,9 @@ spef-compare: corner-spef
 	@mkdir -p $(SPEF_COMPARE)
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(PYTHON) scripts/spef_compare.py --level $(level) --corner $(corner) \
-	    --spef build/$(level)/final/$(level)_$(corner).spef \
-	    --signoff-spef build/signoff/$(level)/parasitics/$(CELL_CORNER_$(corner)).spef \
-	    --def build/$(level)/final/final.def --signoff-def build/signoff/$(level)/layout/final.def \
+	    --spef $(RELEASE_FINAL_$(level))/$(level)_$(corner).spef \
+	    --signoff-spef build/signoff/$(RELEASE_SIGNOFF_$(level))/parasitics/$(CELL_CORNER_$(corner)).spef \
+	    --def $(RELEASE_FINAL_$(level))/final.def --signoff-def build/signoff/$(RELEASE_SIGNOFF_$(level))/layout/final.def \
 	    --nets $(SPEF_COMPARE_NETS) > $(SPEF_COMPARE)/$(level)_$(corner).txt;))
 	@cat $(SPEF_COMPARE)/*.txt
 
@@ -48,11 +52,11 @@ spef-compare: corner-spef
 # written out whole, with at_mean_arrival's reference register by name.
 handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sdcs,$(level)))
 define handoff_constraints
-build/$1/final/$1_$2.sdc: build/$1/final/final.def $(call corner_spefs,$1) constraints/$1_$2.sdc flow/common/handoff_sdc.tcl
-	DB=build/$1/final/final.odb SDC=constraints/$1_$2.sdc OUT=$$@ \
+$(RELEASE_FINAL_$1)/$1_$2.sdc: $(RELEASE_FINAL_$1)/final.def $(call corner_spefs,$1) constraints/$1_$2.sdc flow/common/handoff_sdc.tcl
+	DB=$(RELEASE_FINAL_$1)/final.odb SDC=constraints/$1_$2.sdc OUT=$$@ \
 	  $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_libs_$1,$(corner))" \
-	  SPEF_$(corner)=build/$1/final/$1_$(corner).spef) \
-	  $$(call layout,flow/common/handoff_sdc.tcl,build/$1/final/$1_$2_sdc.log)
+	  SPEF_$(corner)=$(RELEASE_FINAL_$1)/$1_$(corner).spef) \
+	  $$(call layout,flow/common/handoff_sdc.tcl,$(RELEASE_FINAL_$1)/$1_$2_sdc.log)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
 
@@ -61,9 +65,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 HANDOFF_CHECK := build/handoff_sdc
 HANDOFF_SDC_TOLERANCE_NS := 0.005
 # $(call handoff_sdc_check,level,mode,hand-off sdc,log)
-handoff_sdc_check = LEVEL=$1 MODE=$2 NETLIST=build/$1/final/final.v LEFS="$(HANDOFF_LEFS_$1)" \
+handoff_sdc_check = LEVEL=$1 MODE=$2 NETLIST=$(RELEASE_FINAL_$1)/final.v LEFS="$(HANDOFF_LEFS_$1)" \
   $(foreach corner,slow fast,LIBS_$(corner)="$(call handoff_libs_$1,$(corner))" \
-  SPEF_$(corner)=build/$1/final/$1_$(corner).spef) \
+  SPEF_$(corner)=$(RELEASE_FINAL_$1)/$1_$(corner).spef) \
   COMMITTED=constraints/$1_$2.sdc HANDOFF=$3 TOLERANCE=$(HANDOFF_SDC_TOLERANCE_NS) \
   $(call layout_status,scripts/handoff_sdc_check.tcl,$4)
 
@@ -72,7 +76,7 @@ handoff-sdc-check: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sdcs,$(level
 	@failed=0; \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	  log=$(HANDOFF_CHECK)/$(level)_$(mode).log; \
-	  $(call handoff_sdc_check,$(level),$(mode),build/$(level)/final/$(level)_$(mode).sdc,$$log) || failed=1; \
+	  $(call handoff_sdc_check,$(level),$(mode),$(RELEASE_FINAL_$(level))/$(level)_$(mode).sdc,$$log) || failed=1; \
 	  grep -qE '^(PASS|FAIL) ' $$log || { tail -5 $$log; echo "FAIL $(level) $(mode): no result" >> $$log; failed=1; };)) \
 	grep -hE '^(PASS|FAIL) ' $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	  $(HANDOFF_CHECK)/$(level)_$(mode).log)) > $(HANDOFF_CHECK)/summary.txt; \
@@ -89,7 +93,7 @@ handoff-sdc-check-faults: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sdcs,
 	for fault in $$(grep -l '^# level: $(level)$$' tests/cases/handoff_sdc/*.sed); do \
 	  found=$$((found + 1)); name=$$(basename $$fault .sed); out=$(HANDOFF_CHECK)/faults/$$name; mkdir -p $$out; \
 	  mode=$$(sed -n 's/^# mode: //p' $$fault); expected=$$(sed -n 's/^# fails: //p' $$fault); \
-	  sdc=build/$(level)/final/$(level)_$$mode.sdc; \
+	  sdc=$(RELEASE_FINAL_$(level))/$(level)_$$mode.sdc; \
 	  test -s $$sdc || { echo "$$fault: no hand-off SDC $$sdc"; exit 1; }; \
 	  sed -f $$fault $$sdc > $$out/handoff.sdc; \
 	  if cmp -s $$out/handoff.sdc $$sdc; then echo "$$fault: changes nothing in $$sdc"; exit 1; fi; \
@@ -112,35 +116,36 @@ HANDOFF_MAP_FILES := $(foreach net,VDD VSS,ir_drop_$(net).png ir_drop_$(net).csv
 # a level whose partition was rebuilt after it is stale as a whole
 HANDOFF_PARTS_meltwater := lane_partition
 # $(call handoff_sources,level): hand-off name and the file it is copied from
-handoff_sources = $1.gds:build/$1/final/final.gds $1.lef:build/$1/views/$1.lef $1.v:build/$1/final/final.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib:build/$1/views/$1_$(corner).lib \
-  $1_$(corner).spef:build/$1/final/$1_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$1_$(mode).sdc:build/$1/final/$1_$(mode).sdc)
+handoff_sources = $1.gds:$(RELEASE_FINAL_$1)/final.gds $1.lef:$(RELEASE_VIEWS_$1)/$1.lef $1.v:$(RELEASE_FINAL_$1)/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib:$(RELEASE_VIEWS_$1)/$1_$(corner).lib \
+  $1_$(corner).spef:$(RELEASE_FINAL_$1)/$1_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$1_$(mode).sdc:$(RELEASE_FINAL_$1)/$1_$(mode).sdc)
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call corner_spefs,$(level)) $(call handoff_sdcs,$(level))) \
   handoff-sdc-check $(HANDOFF_MAPS_TARGET)
 	@commit=$$(git rev-parse HEAD); changed=$$(git status --porcelain | wc -l); \
-	test -n "$(TIMING_LIB_REVISION)" || { echo "FAIL hand-off: no revision read from $(TIMING_LIB_DIR)"; exit 1; }; \
+	test -n "$(RELEASE_LIB_REVISION)" || { echo "FAIL hand-off: no revision read from $(RELEASE_LIB_DIR)"; exit 1; }; \
 	$(foreach level,$(HANDOFF_LEVELS),\
 	  out=$(HANDOFF)/$(level); mkdir -p $$out; \
 	  find $$out -mindepth 1 -maxdepth 1 ! -name maps -exec rm -rf {} +; \
-	  $(foreach part,$(HANDOFF_PARTS_$(level)),if [ build/$(level)/final/final.odb -ot build/$(part)/final/final.odb ]; then \
+	  $(foreach part,$(HANDOFF_PARTS_$(level)),if [ $(RELEASE_FINAL_$(level))/final.odb -ot $(RELEASE_FINAL_$(part))/final.odb ]; then \
 	    echo "FAIL $(level) hand-off: $(part)'s final layout is newer than this level's"; exit 1; fi;) \
 	  for pair in $(call handoff_sources,$(level)); do \
 	    name=$${pair%%:*}; source=$${pair#*:}; \
 	    test -s $$source || { echo "FAIL $(level) hand-off: $$source is missing or empty"; exit 1; }; \
-	    if [ $$source -ot build/$(level)/final/final.odb ]; then \
+	    if [ $$source -ot $(RELEASE_FINAL_$(level))/final.odb ]; then \
 	      echo "FAIL $(level) hand-off: $$source is older than the final layout"; exit 1; fi; \
 	    cp $$source $$out/$$name; \
 	  done; \
 	  for map in $(HANDOFF_MAP_FILES); do \
 	    test -s $$out/maps/$$map || { echo "FAIL $(level) hand-off: maps/$$map is missing or empty (make maps draws it)"; exit 1; }; \
 	  done; \
-	  cmp -s "$(MAPS_DEF_$(level))" build/$(level)/final/final.def || \
+	  cmp -s "$(MAPS_DEF_$(level))" $(RELEASE_FINAL_$(level))/final.def || \
 	    { echo "FAIL $(level) hand-off: the maps were drawn on '$(MAPS_DEF_$(level))', not on the final layout"; exit 1; }; \
 	  { echo "$(level) hand-off"; echo "commit $$commit"; \
-	    echo "final layout $$(sha256sum < build/$(level)/final/final.def | cut -c1-64) (build/$(level)/final/final.def)"; \
-	    echo "cell Liberty revision $(TIMING_LIB_REVISION) (the flow platform's copy of the kit's), which sign-off reads, in every timing view and constraint here"; \
+	    echo "final layout $$(sha256sum < $(RELEASE_FINAL_$(level))/final.def | cut -c1-64) ($(RELEASE_FINAL_$(level))/final.def)"; \
+	    echo "ECO eco/$(level).tcl (library update) on release 1.0's final layout $$(sha256sum < build/$(level)/final/final.def | cut -c1-64)"; \
+	    echo "cell Liberty revision $(RELEASE_LIB_REVISION) (the kit's own), which sign-off reads, in every timing view and constraint here"; \
 	    if [ $$changed -eq 0 ]; then echo "work tree clean"; \
 	    else echo "work tree not clean: $$changed paths differ from the commit"; git status --porcelain | sed 's/^/  /'; fi; \
 	    echo; ( cd $$out && find . -type f ! -name MANIFEST.txt | sed 's|^\./||' | sort | xargs sha256sum ); } > $$out/MANIFEST.txt; \

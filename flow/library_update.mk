@@ -16,7 +16,8 @@ update_flat_runs = $(foreach mode,$(UPDATE_MODES),$(foreach corner,$(UPDATE_CORN
 .PHONY: library-update
 library-update: $(addprefix $(LIBRARY_UPDATE)/,$(addsuffix .log,$(UPDATE_LEVEL_RUNS)))
 	$(foreach revision,$(UPDATE_REVISIONS),$(MAKE) --no-print-directory FLAT=$(LIBRARY_UPDATE)/flat_$(revision) \
-	  FLAT_LIB_DIR=$(call update_lib_dir,$(revision)) $(call update_flat_runs,$(revision));)
+	  FLAT_LIB_DIR=$(call update_lib_dir,$(revision)) FLAT_TOP_DIR=build/meltwater/final FLAT_PARTITION_DIR=$(PARTITION)/final \
+	  $(call update_flat_runs,$(revision));)
 	$(PYTHON) scripts/library_update_table.py --runs $(LIBRARY_UPDATE) \
 	  --signoff-revision $(TIMING_LIB_REVISION) \
 	  --update-revision "$$(sed -n 's/.*revision : "\$$Revision: *\([0-9.]*\) *\$$".*/\1/p' $(UPDATE_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_slow).lib)" \

@@ -2,16 +2,16 @@
 # peak window's load, drawn from sign-off's voltage and current files
 MAPS := build/handoff
 MAPS_LEVELS := lane_partition meltwater
-MAPS_IR_lane_partition ?= build/signoff/lane_partition/ir
-MAPS_IR_meltwater ?= build/signoff/meltwater/ir
-MAPS_REPORT_lane_partition ?= build/signoff/lane_partition/report.json
-MAPS_REPORT_meltwater ?= build/signoff/meltwater/report.json
+MAPS_IR_lane_partition ?= build/signoff/$(RELEASE_SIGNOFF_lane_partition)/ir
+MAPS_IR_meltwater ?= build/signoff/$(RELEASE_SIGNOFF_meltwater)/ir
+MAPS_REPORT_lane_partition ?= build/signoff/$(RELEASE_SIGNOFF_lane_partition)/report.json
+MAPS_REPORT_meltwater ?= build/signoff/$(RELEASE_SIGNOFF_meltwater)/report.json
 
 # Sign-off's own copy of the DEF is read, because the final stage can be run
 # again after sign-off. The script checks every layout file that sign-off
 # lists among its inputs against the report's hash.
-MAPS_DEF_lane_partition ?= build/signoff/lane_partition/layout/final.def
-MAPS_DEF_meltwater ?= build/signoff/meltwater/layout/final.def
+MAPS_DEF_lane_partition ?= build/signoff/$(RELEASE_SIGNOFF_lane_partition)/layout/final.def
+MAPS_DEF_meltwater ?= build/signoff/$(RELEASE_SIGNOFF_meltwater)/layout/final.def
 MAPS_CELLS_lane_partition ?= $(DENSITY_CELLS_lane_partition)
 MAPS_CELLS_meltwater ?= $(DENSITY_CELLS_meltwater)
 

@@ -8,13 +8,15 @@ import subprocess
 import sys
 
 RUNS = ("workload", "bist")
+CONFIGURATIONS = {}
 
 
 def configuration(level, run, out, partition_mw):
-    text = pathlib.Path(f"signoff/{level}.toml").read_text()
+    source = CONFIGURATIONS.get(level, f"signoff/{level}.toml")
+    text = pathlib.Path(source).read_text()
     pattern = re.compile(r'^workload = "test=[a-z_]+"$', re.M)
     if len(pattern.findall(text)) != 1:
-        sys.exit(f"FAIL signoff/{level}.toml: no single [power] workload line to replace")
+        sys.exit(f"FAIL {source}: no single [power] workload line to replace")
     text = pattern.sub(f'workload = "test={run}"', text)
     if partition_mw is not None:
         text = text.replace("[power]\n", f"[power]\nmacro_mw.lane_partition = {partition_mw}\n", 1)
@@ -50,7 +52,12 @@ def main():
     parser.add_argument("--out", default="build/power_window")
     parser.add_argument("--chosen", default="workload", help="the run that the sign-off configurations name")
     parser.add_argument("--reports", action="store_true", help="read the reports of an earlier run of this script")
+    parser.add_argument("--configuration", action="append", default=[], metavar="LEVEL=FILE",
+                        help="the sign-off configuration of a level, signoff/LEVEL.toml if not given")
     arguments = parser.parse_args()
+    for pair in arguments.configuration:
+        level, _, path = pair.partition("=")
+        CONFIGURATIONS[level] = path
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
