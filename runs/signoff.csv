@@ -27,6 +27,34 @@ lane_partition,setup_slack_ns,0.216595
 lane_partition,synth_cells,15521
 lane_partition,timed_endpoints,12160
 lane_partition,wire_length_um,1.4207e+06
+lane_partition_library_update,bench_bist_ns,74371
+lane_partition_library_update,bench_conflict_free_hits_per_kcycle,11596
+lane_partition_library_update,bench_dense_back_to_back_landing_cycles,52
+lane_partition_library_update,bench_full_rate_words_per_kcycle,1000
+lane_partition_library_update,bench_hits_per_kcycle,15917
+lane_partition_library_update,bench_landing_conflict_free_cycles,16
+lane_partition_library_update,bench_landing_dense_cycles,17
+lane_partition_library_update,bench_landing_every_hit_conflicted_worst_cycles,17
+lane_partition_library_update,bench_landing_every_hit_worst_cycles,16
+lane_partition_library_update,bench_landing_workload_cycles,15
+lane_partition_library_update,bench_peak_from_ns,25312
+lane_partition_library_update,bench_peak_to_ns,36529
+lane_partition_library_update,bench_pitch2_hits_per_kcycle,8000
+lane_partition_library_update,bench_pitch4_hits_per_kcycle,4000
+lane_partition_library_update,bench_random_hits_per_kcycle,11400
+lane_partition_library_update,cell_area_um2,294626
+lane_partition_library_update,core_area_um2,1.17029e+06
+lane_partition_library_update,die_area_um2,1.19652e+06
+lane_partition_library_update,excepted_endpoints,574
+lane_partition_library_update,exceptions,7
+lane_partition_library_update,hold_slack_ns,0.109574
+lane_partition_library_update,max_delays_ns,20
+lane_partition_library_update,period_ns,8.51
+lane_partition_library_update,power_mw,50.4834
+lane_partition_library_update,setup_slack_ns,0.35229
+lane_partition_library_update,synth_cells,15521
+lane_partition_library_update,timed_endpoints,12160
+lane_partition_library_update,wire_length_um,1.42348e+06
 meltwater,bench_bist_ns,74371
 meltwater,bench_conflict_free_hits_per_kcycle,11596
 meltwater,bench_dense_back_to_back_landing_cycles,52
