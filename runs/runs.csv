@@ -62,3 +62,18 @@ top-whole-7,5259,whole sign-off with cuts between straps and tightened load limi
 library-update-1,64466,timing with Liberty 0.1.4 on the final layouts (no layout change),-0.067 (partition func slow; 0.104 with 0.1.3),0.00,,,0.021 (top shift fast),,,,library_update.rst
 strict-antenna-top-2,5259,stricter antenna deck on the final top GDS (one-off),,,,,,,0 (12 min),,strict_antenna.rst
 release-1.0,64466,clean make signoff of 8caf2fd with --release (16 of 16 steps; SIGNOFF PASS at both levels),0.217 partition / 0.297 top (sign-off),0.00,,,0.111 / 0.105,0,0,,README.md (Release 1.0)
+library-update-2,64466,timing with Liberty 0.1.4 on release 1.0's layouts with the parasitics read before the constraints (no layout change),-0.067 (partition func slow; 0.104 with 0.1.3),0.00,,,0.090 (top shift fast),,,,library_update.rst
+partition-lu-before,15521,sign-off slack with Liberty 0.1.4 on release 1.0's partition (before the ECO),0.046 (sign-off),0.00,,,0.093,,,293120,library_update_eco.rst
+top-lu-before,5259,sign-off slack with Liberty 0.1.4 on release 1.0's top and 0.1.4 views of its partition (partition minimum period -0.074 ns),0.260 (sign-off),0.00,,,0.094,,,132484,library_update_eco.rst
+partition-eco-1,15521,ECO with every cell free (31 cells of release 1.0 moved; frozen placement failed),0.198 (sign-off),0.00,0.436 (flow),,0.110,,,,library_update_eco.rst
+partition-eco-2,15521,ECO with every cell of release 1.0 locked (margin 0.40 ns),0.159 (sign-off),0.00,0.345 (flow),,0.109,,,,library_update_eco.rst
+partition-eco-3,15521,ECO with cells locked (two passes at 0.45 ns),0.177 (sign-off),0.00,0.402 (flow),,0.109,,,,library_update_eco.rst
+partition-eco-4,15521,ECO with cells locked and 12% on the wires (not run through sign-off),,,0.034 (flow with 12%),,0.120 (flow),,,,library_update_eco.rst
+partition-eco-5,15521,ECO with the repaired paths' logic free and 12% on the wires (54 cells moved),0.352 (sign-off),0.00,0.502 (flow),,0.110,,,294626,library_update_eco.rst
+top-eco-1,5259,ECO functional then scan shift (hold margin 0.12 ns),0.287 (sign-off),0.00,,,0.091,,,,library_update_eco.rst
+top-eco-2,5259,ECO functional then scan shift (hold margin 0.15 ns),0.287 (sign-off),0.00,,,0.091,,,,library_update_eco.rst
+top-eco-3,5259,ECO functional then scan shift (hold margin 0.20 ns),0.132 (sign-off),0.00,,,0.143,,,,library_update_eco.rst
+top-eco-4,5259,ECO functional then scan shift (hold margins 0.12 and 0.17 ns),0.166 (sign-off),0.00,,,0.109,,,,library_update_eco.rst
+top-eco-5,5259,ECO scan shift then functional (hold margins 0.17 and 0.12 ns),0.282 (sign-off),0.00,,,0.109,,,,library_update_eco.rst
+partition-whole-lu,15521,whole sign-off of the library update (SIGNOFF PASS),0.352 (sign-off),0.00,,,0.110,0,0,294626,library_update_eco.rst
+top-whole-lu,5259,whole sign-off of the library update (SIGNOFF PASS),0.282 (sign-off),0.00,,,0.109,0,0,135694,library_update_eco.rst

@@ -83,3 +83,31 @@ meltwater,setup_slack_ns,0.297314
 meltwater,synth_cells,5259
 meltwater,timed_endpoints,7268
 meltwater,wire_length_um,1.22705e+06
+meltwater_library_update,bench_bist_ns,74371
+meltwater_library_update,bench_conflict_free_hits_per_kcycle,11596
+meltwater_library_update,bench_dense_back_to_back_landing_cycles,52
+meltwater_library_update,bench_full_rate_words_per_kcycle,1000
+meltwater_library_update,bench_hits_per_kcycle,15917
+meltwater_library_update,bench_landing_conflict_free_cycles,16
+meltwater_library_update,bench_landing_dense_cycles,17
+meltwater_library_update,bench_landing_every_hit_conflicted_worst_cycles,17
+meltwater_library_update,bench_landing_every_hit_worst_cycles,16
+meltwater_library_update,bench_landing_workload_cycles,15
+meltwater_library_update,bench_peak_from_ns,25312
+meltwater_library_update,bench_peak_to_ns,36529
+meltwater_library_update,bench_pitch2_hits_per_kcycle,8000
+meltwater_library_update,bench_pitch4_hits_per_kcycle,4000
+meltwater_library_update,bench_random_hits_per_kcycle,11400
+meltwater_library_update,cell_area_um2,135694
+meltwater_library_update,core_area_um2,659269
+meltwater_library_update,die_area_um2,5.77067e+06
+meltwater_library_update,excepted_endpoints,3526
+meltwater_library_update,exceptions,20
+meltwater_library_update,hold_slack_ns,0.108744
+meltwater_library_update,max_delays_ns,55.16
+meltwater_library_update,period_ns,8.51
+meltwater_library_update,power_mw,208.765
+meltwater_library_update,setup_slack_ns,0.282125
+meltwater_library_update,synth_cells,5259
+meltwater_library_update,timed_endpoints,7268
+meltwater_library_update,wire_length_um,1.23293e+06
