@@ -61,12 +61,12 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
 
 # each hand-off SDC against the committed constraints, in one session with
-# the final netlist and the slow and fast parasitics
+# the final netlist and the parasitics of every corner
 HANDOFF_CHECK := build/handoff_sdc
 HANDOFF_SDC_TOLERANCE_NS := 0.005
 # $(call handoff_sdc_check,level,mode,hand-off sdc,log)
 handoff_sdc_check = LEVEL=$1 MODE=$2 NETLIST=$(RELEASE_FINAL_$1)/final.v LEFS="$(HANDOFF_LEFS_$1)" \
-  $(foreach corner,slow fast,LIBS_$(corner)="$(call handoff_libs_$1,$(corner))" \
+  $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_libs_$1,$(corner))" \
   SPEF_$(corner)=$(RELEASE_FINAL_$1)/$1_$(corner).spef) \
   COMMITTED=constraints/$1_$2.sdc HANDOFF=$3 TOLERANCE=$(HANDOFF_SDC_TOLERANCE_NS) \
   $(call layout_status,scripts/handoff_sdc_check.tcl,$4)

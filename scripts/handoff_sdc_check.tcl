@@ -1,6 +1,9 @@
 set level $::env(LEVEL)
 set mode $::env(MODE)
-set corners {slow fast}
+# The hand-off file was written with all three corners loaded, and
+# at_mean_arrival picks its reference register over the corners in the
+# session, so the committed constraints are read with the same three.
+set corners {slow typ fast}
 set tolerance $::env(TOLERANCE)
 set_thread_count $::env(THREADS)
 
