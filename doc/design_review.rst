@@ -7,8 +7,10 @@ the boundary and the corners, the clock and power plans, and the design's own
 hazards. Rows R1 to R9 come from that review, rows C1 to C4 from a second
 review of the revised specification, rows W1 to W3 from weaknesses found
 by reasoning while the Interface was written, rows F1 to F6 from a review
-of the first full pass to GDS, and rows F7 to F10 from a review of the
-signed-off block before release. A row whose covering run does
+of the first full pass to GDS, rows F7 to F10 from a review of the
+signed-off block before release, and rows F11 and F12 from faults of the
+project's own checks that the library update to the kit's Liberty 0.1.4
+brought out. A row whose covering run does
 not exist yet says that it is open. Whether a run passes is shown by the
 sign-off report of its level.
 
@@ -309,3 +311,21 @@ sign-off report of its level.
      - Before the routed repair, each pin within 15% of its limit gets the
        limit less 15%, in two passes so that new buffers count.
      - sign-off electrical, runs/strip_cuts.rst
+   * - F11
+     - The project's level and flat timing read the constraints before the
+       parasitics, so ``at_mean_arrival`` picked its reference register on a
+       tree without wires, and the top's shift-mode output budgets ended
+       0.34 ns early: 0.39 ns less setup than sign-off.
+     - own check wrong
+     - Both scripts read every level's parasitics first, as sign-off does.
+       The rest of the difference on the partition (0.11 ns) is the router's
+       extraction against sign-off's, and is stated.
+     - runs/library_update.rst, section Own timing against sign-off
+   * - F12
+     - The hand-off SDC is written with three corners loaded and was checked
+       with two, so the check's committed constraints picked another
+       reference register, and two partition outputs that the hand-off's
+       register launches differed by 23 ps in clock reconvergence credit.
+     - own check wrong
+     - The check loads the same three corners as the writer.
+     - ``make handoff-sdc-check`` (69 of 69), runs/library_update_eco.rst

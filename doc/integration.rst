@@ -11,6 +11,39 @@ interfaces, and feeds it from the chip grid through TopMetal2 taps on the
 other three edges. Signals route on Metal1 to Metal5 and supplies on
 TopMetal1 and TopMetal2. Port behaviour is defined in the Interface.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout of both levels, timed with the kit's own
+standard-cell Liberty, revision 0.1.4, in place of the flow platform's copy,
+revision 0.1.3, and repaired for it by an ECO on each level's final database
+(run record "Library update to the kit's cell Liberty 0.1.4"). For the
+chip's top owner:
+
+* Every timing view, hand-off SDC and the flat timing name revision 0.1.4,
+  and so does ``MANIFEST.txt``, which also names the ECO and release 1.0's
+  final layout.
+* Pins, pin order, outline, supply taps, grid and clock trees are those of
+  release 1.0. The ECO added cells named ``eco_*`` (157 in each partition,
+  347 at the top, most of them hold buffers) and resized 83 cells in each
+  partition and one at the top. It moved 54 logic cells of the partition
+  along their rows, and none at the top.
+* Worst slack at sign-off with 0.1.4: setup +0.352 ns in the partition and
+  +0.282 ns at the top, hold +0.110 ns and +0.109 ns. The partition's mean
+  clock arrival at its ``core_clk`` pin is unchanged (1.362, 0.869 and 0.584
+  ns at the slow, typical and fast corners).
+* The top's mean clock arrivals with 0.1.4 differ from those that section
+  Clock latency gives with 0.1.3 by up to 0.2 ns: ``core_clk`` 2.868, 1.827 and
+  1.224 ns, ``fabric_clk`` 2.793, 1.746 and 1.188 ns, ``tck`` 2.792, 1.806
+  and 1.252 ns in ``func`` and 2.845, 1.819 and 1.236 ns in ``shift``, at
+  the slow, typical and fast corners (figures ``clock_arrival_*`` of the
+  whole run of ``meltwater_library_update``, report of 2026-12-21 07:14 UTC,
+  verdict PASS).
+* Power at the peak window is 50.48 mW for each partition and 208.8 mW for
+  the block (release 1.0: 50.32 and 208.1 mW), and the VDD drop at the top
+  0.913% (0.909%). The sections below give release 1.0's figures, and
+  this list the ones that release 1.1 changed by more than 1%.
+
 Every figure below names the build step, ``make`` target or run that gave
 it. Sign-off figures come from each level's latest whole sign-off run, named
 by its report (``build/signoff/<level>/report.json``) and the time at which
@@ -642,15 +675,13 @@ The README, section Hand-off views, lists the files that ``make handoff``
 collects for each level into ``build/handoff/<level>/`` and the manifest
 written with them. The views are made as follows.
 
-* The timing views are written from the final layout at the slow
-  (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
-  each in a session of its own, on that corner's parasitics. The cells are
-  timed with the flow platform's copy of the kit's standard-cell Liberty,
-  revision 0.1.3, which sign-off reads, at both levels; ``MANIFEST.txt``
-  names the revision. The kit's revision 0.1.4 takes 0.171 ns from the
-  partition's worst path at the slow corner (run record "Timing with the
-  kit's Liberty revision 0.1.4"), so a library update needs that path
-  repaired before the block is signed off with it.
+* The timing views are written from the final layout after the ECO at the
+  slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+  corners, each in a session of its own, on that corner's parasitics. The
+  cells are timed with the kit's standard-cell Liberty, revision 0.1.4,
+  which sign-off reads, at both levels, and the top's views read the
+  partition's views of the same revision; ``MANIFEST.txt`` names the
+  revision.
 * The parasitics of each corner come from one extraction of the final layout
   with the flow's rules and the kit's cut resistances. The kit's extraction
   rules are nominal only, so the capacitance is scaled by 1.12 at the slow
@@ -666,10 +697,9 @@ written with them. The views are made as follows.
 Known limitations
 -----------------
 
-Both levels pass their whole sign-off, the partition in the report of
-2026-12-20 23:15 UTC, with the kit's extra rules in its DRC, and the top in
-the report of 23:42 UTC, its DRC with the extra rules included as well.
-``signoff/pending`` has no open item.
+Both levels of release 1.1 pass their whole sign-off, the partition in the
+report of 2026-12-21 06:38 UTC and the top in the report of 07:14 UTC, each
+DRC with the kit's extra rules. ``signoff/pending`` has no open item.
 
 The following were not checked, or only in part:
 
@@ -691,9 +721,11 @@ The following were not checked, or only in part:
   final GDS by hand, with no marker (run record "Stricter antenna deck on
   the top"). It is not a step of the build, and the partition's GDS was not
   given it.
-* The flow's synthesis, placement, clock trees and repairs time the cells
-  with the kit's Liberty, revision 0.1.4, while sign-off and every hand-off
-  view use revision 0.1.3.
+* The project's own slow-corner timing (flat timing, the library update
+  table) reads the parser's table gate enable about 0.11 ns worse than
+  sign-off, because the router's extraction gives 2.6% more capacitance than
+  sign-off's on the same layout (run record "Timing with the kit's Liberty
+  revision 0.1.4", section Own timing against sign-off).
 * Equivalence runs with unknown values in the RTL as don't-cares and without
   the rule that pairs registers by reset value.
 * The IDCODE manufacturer field is 0 until the chip integrator sets it.

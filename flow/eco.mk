@@ -84,3 +84,15 @@ $(PARTITION_ECO)/final.png: $(PARTITION_ECO)/final.def flow/common/image.tcl
 $(TOP_ECO)/final.png: $(TOP_ECO)/final.def flow/meltwater/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ PARTITION_LEF=$(ECO_PARTITION_VIEWS)/lane_partition.lef \
 	  openroad -no_init -exit flow/meltwater/image.tcl > $(@D)/image.log 2>&1
+
+# the run record's pictures of each ECO: added cells red, resized orange,
+# moved blue
+ECO_PICTURE_LEFS := --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+.PHONY: eco-pictures
+eco-pictures: runs/library_update_eco_partition.png runs/library_update_eco_top.png
+runs/library_update_eco_partition.png: $(PARTITION)/final/final.def $(PARTITION_ECO)/final.def scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --start $(PARTITION)/final/final.def --final $(PARTITION_ECO)/final.def \
+	  $(ECO_PICTURE_LEFS) --image $@ --width 500
+runs/library_update_eco_top.png: $(TOP)/final/final.def $(TOP_ECO)/final.def scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --start $(TOP)/final/final.def --final $(TOP_ECO)/final.def \
+	  $(ECO_PICTURE_LEFS) --lef $(ECO_PARTITION_VIEWS)/lane_partition.lef --image $@ --width 900

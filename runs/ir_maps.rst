@@ -38,10 +38,23 @@ is 2 pixels wide. A macro (an SRAM or a partition) is a single node of the
 solver for each supply pin, drawn as a square of its colour. ``make
 maps-record`` copies the pictures of this record to ``runs/ir_map_*.png``.
 
-Final layout
-------------
+Release 1.1
+-----------
 
-The pictures in ``runs/`` are redrawn from the whole runs recorded on
+The pictures in ``runs/`` are redrawn from the whole runs of release 1.1's
+configurations (partition report 2026-12-21 06:38 UTC, top report 07:14 UTC,
+both PASS), on the layouts after the library update's ECO (DEF sha256
+``098e9133`` partition, ``c9c8f12e`` top). The ECO added a few hundred
+buffers, and every worst figure stays within 0.02 points of release 1.0's
+below: partition VDD 0.0737% at the west edge, VSS 0.0464%, density 16.8%
+(VDD) and 19.9% (VSS) on Metal1 cell pins; top VDD 1.14% in the strip's first
+segment, VSS 0.84% at ``u_partition2``, density 23.1% on TopMetal2 at the
+east tap (VDD) and 33.4% on a Metal1 rail at the west end (VSS).
+
+Final layout of release 1.0
+---------------------------
+
+The pictures of release 1.0 were drawn from the whole runs recorded on
 2026-12-20 (partition report 23:15 UTC, top report 23:42 UTC, both PASS), on
 the layout with the strip's row cuts between the TopMetal1 straps (DEF
 sha256 ``9e99762b`` partition, ``fb710e6f`` top). The sections after this
