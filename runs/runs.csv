@@ -77,3 +77,4 @@ top-eco-4,5259,ECO functional then scan shift (hold margins 0.12 and 0.17 ns),0.
 top-eco-5,5259,ECO scan shift then functional (hold margins 0.17 and 0.12 ns),0.282 (sign-off),0.00,,,0.109,,,,library_update_eco.rst
 partition-whole-lu,15521,whole sign-off of the library update (SIGNOFF PASS),0.352 (sign-off),0.00,,,0.110,0,0,294626,library_update_eco.rst
 top-whole-lu,5259,whole sign-off of the library update (SIGNOFF PASS),0.282 (sign-off),0.00,,,0.109,0,0,135694,library_update_eco.rst
+strict-antenna-top-3,5259,stricter antenna deck on release 1.1's top GDS (one-off),,,,,,,0 (16 min),,strict_antenna.rst

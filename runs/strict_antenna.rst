@@ -28,6 +28,11 @@ drawn, not as abstracts.
        partitions drawn in
      - 12 minutes, one thread
      - 0
+   * - ``strict-antenna-top-3``
+     - release 1.1's top GDS after the library update's ECO (2026-12-21, GDS
+       of the whole runs of the new configurations), partitions drawn in
+     - 16 minutes, one thread
+     - 0
 
 The report databases held no item. The run is a one-off look, not a check
 that the build repeats, and the partition's own GDS was not given it.
