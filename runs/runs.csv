@@ -78,3 +78,4 @@ top-eco-5,5259,ECO scan shift then functional (hold margins 0.17 and 0.12 ns),0.
 partition-whole-lu,15521,whole sign-off of the library update (SIGNOFF PASS),0.352 (sign-off),0.00,,,0.110,0,0,294626,library_update_eco.rst
 top-whole-lu,5259,whole sign-off of the library update (SIGNOFF PASS),0.282 (sign-off),0.00,,,0.109,0,0,135694,library_update_eco.rst
 strict-antenna-top-3,5259,stricter antenna deck on release 1.1's top GDS (one-off),,,,,,,0 (16 min),,strict_antenna.rst
+release-1.1,64466,clean make signoff of 4ab6a15 with --release (16 of 16 steps; SIGNOFF PASS at both library update configurations),0.352 partition / 0.282 top (sign-off),0.00,,,0.110 / 0.109,0,0,,README.md (Release 1.1)
