@@ -66,8 +66,8 @@ and puts ten times that share on the wires near its target, so a share of
 0.012 models the slow corner (the partition then read -0.075 ns before the
 ECO, against -0.067 ns in the project's own slow-corner timing).
 
-Three well-founded attempts on the partition, each judged with sign-off's
-slack, frozen and electrical checks:
+Four attempts on the partition, each judged with sign-off's slack, frozen
+and electrical checks but the third:
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ slack, frozen and electrical checks:
      - 0
    * - cells locked, 12% on the wires near the target
      - +0.034 (with 12%)
-     - about +0.14 (not run through sign-off)
+     - not run; about +0.14 by the 0.11 ns between the two extractions
      - 0
    * - only the logic in the fan-in of the ends within 0.6 ns free, 12% on the wires, margin 0.20 ns
      - +0.502 (nominal)
@@ -119,7 +119,10 @@ After the ECO
 Both whole sign-off runs of the new configurations passed, with every goal
 met: ``SIGNOFF PASS lane_partition_library_update`` (30 checks, report of
 2026-12-21 06:38 UTC) and ``SIGNOFF PASS meltwater_library_update`` (31
-checks, report of 07:14 UTC), recorded in ``runs/signoff.csv``.
+checks, report of 07:14 UTC), recorded in ``runs/signoff.csv``. The clean
+release run of commit ``4ab6a15`` rebuilt the same final DEFs (sha256
+``098e9133`` and ``c9c8f12e``) and passed both again with the release bars,
+its record check included (README, section Release 1.1).
 
 .. code-block:: text
 
