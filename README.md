@@ -140,7 +140,7 @@ or older than the final layout, or if the maps were drawn on another layout.
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing and final scripts of each level, the corner parasitics, the ECO's make rules and the hand-off |
 | `eco/` | the library update's ECO of each level, on release 1.0's final database |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks: utilization and floorplan, scan chains, SRAM clock lead, flat timing, current density, power window, the corner parasitics against sign-off's, the hand-off SDC against the committed constraints, each level's timing with another Liberty revision (`make library-update`) |
+| `scripts/` | the project's own checks: utilization and floorplan, scan chains, SRAM clock lead, flat timing, current density, power window, the corner parasitics against sign-off's, the hand-off SDC against the committed constraints, each level's timing with another Liberty revision (`make library-update`), the pictures of an ECO's changes (`make eco-pictures`) |
 | `signoff/` | sign-off configurations (release 1.0's `<level>.toml`, release 1.1's `<level>_library_update.toml`), locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the runs table, the sign-off figures and the record of each run that decided something |
