@@ -10,7 +10,8 @@ by reasoning while the Interface was written, rows F1 to F6 from a review
 of the first full pass to GDS, rows F7 to F10 from a review of the
 signed-off block before release, and rows F11 and F12 from faults of the
 project's own checks that the library update to the kit's Liberty 0.1.4
-brought out. A row whose covering run does
+brought out, and rows G1 to G10 from two reviews of the specification's
+section on the speed grade at 125 MHz, made before its RTL patch. A row whose covering run does
 not exist yet says that it is open. Whether a run passes is shown by the
 sign-off report of its level.
 
@@ -329,3 +330,97 @@ sign-off report of its level.
      - own check wrong
      - The check loads the same three corners as the writer.
      - ``make handoff-sdc-check`` (69 of 69), runs/library_update_eco.rst
+   * - G1
+     - The bench's default core period is 8.51 ns, so a grade whose bench
+       runs don't pass ``+period_ns=8.0`` computes release 1.1's 208.8 mW
+       instead of about 222 mW, and the top's VDD drop reads 0.913% (pass)
+       where 125 MHz gives about 0.97% (fail). Maps and current density read
+       6% low.
+     - high
+     - Every bench run of the grade passes ``+period_ns=8.0``, in the
+       grade's design files and the partition's extra bench.
+     - the grade's bench logs (core period 8.000 ns in every run), the power
+       window of the grade against release 1.1's scaled by 8.51/8.0 in
+       runs/grade_125mhz_grid.rst
+   * - G2
+     - Before clock trees the table gate's clock pin and its launching
+       registers arrive together, so the carry loop reads about 0.9 ns better
+       until the tree adds the gate's lead, and the library update's ECO
+       does not carry over.
+     - medium
+     - The grade's partition constraints give the table gates' clock pins
+       the lead as a negative latency until the tree is built.
+     - runs/grade_125mhz_carry_loop.rst (the enable's slack with the latency
+       at the first placed run and after the tree)
+   * - G3
+     - Moving the enable's launching registers to another branch gains
+       nothing in a balanced tree. The deficit is 0.16 ns (0.26 ns with the
+       goal), not 0.5 ns.
+     - low
+     - The gate's place in the tree is changed instead, by splitting it into
+       40 gates near the leaves.
+     - the grade's partition sign-off, setup slack on the table gates'
+       enables against the +0.10 ns goal
+   * - G4
+     - The SRAM read and hold budgets must use one lead derived with OCV
+       (effective about 0.35 ns of a 0.5 ns lead), which raises the hold
+       delay on the SRAM inputs to about 0.43 ns a pin.
+     - low
+     - The specification derives the lead once with OCV, for the read, hold
+       and read-modify-write rows.
+     - ``make sram-clock-lead`` of the grade with its window, the grade's
+       hold slack at the fast corner
+   * - G5
+     - Other paths than the carry lose the same 0.51 ns: the lane buffer,
+       parser and prefix sum ends at +0.416 ns would read -0.094 ns, and at
+       the top ``readout_ready`` into its boundary-scan cell at +0.282 ns
+       would read -0.228 ns. The plan named no fix for them.
+     - high
+     - The grade is synthesized and placed at 8.0 ns, and the routed repair
+       of both levels aims at the goals with sign-off's 12% of extra wire
+       capacitance at the slow corner. The boundary-scan capture path's
+       budget is stated.
+     - the grade's sign-off setup slack at both levels against the +0.10 ns
+       goal
+   * - G6
+     - The hold budget into the SRAMs left out the 0.05 ns hold uncertainty
+       and the +0.09 ns goal: at a 0.55 ns target each driven input needs
+       0.56 ns of hold delay, more than the one delay cell that the lower
+       limit was to keep, and banks at 0.45 to 0.59 ns would pass the check.
+     - medium
+     - The window is 0.6 to 0.8 ns with both terms in, and the grade's
+       clock-tree stage aims at 0.7 ns.
+     - ``make sram-clock-lead`` of the grade, runs/grade_125mhz_sram_lead.rst
+   * - G7
+     - The early clock of port B costs the read-modify-write loop the lead,
+       and the hold delay in front of port B adds to it: about 1.06 ns
+       together at the target, not 0.64 ns, and nearly the same anywhere in
+       the window.
+     - medium
+     - The budget row counts both. Raising the lead costs the loop nothing.
+     - runs/grade_125mhz_sram_lead.rst (setup slack of each bank's loop at
+       its measured lead), the grade's partition sign-off
+   * - G8
+     - After the split, the enable's launching and capturing clock branches
+       part above the 40 gates, so OCV adds a tenth of the tree's latency to
+       the lead: about 0.46 ns, not 0.3 ns. A -0.3 ns latency before the tree
+       would show the loop 0.16 ns too good.
+     - medium
+     - The constraints give the split gates -0.45 ns.
+     - runs/grade_125mhz_carry_loop.rst (each gate's lead after the tree),
+       the grade's partition sign-off
+   * - G9
+     - The grid rule of the grade named no factor of 1.25, and the
+       partitions' drop also rises with the clock.
+     - medium
+     - None needed for the top: the 0.96% share applies at the peak window
+       and is the top's 1.2% at 1.25 times peak, and the specification now
+       says so. The partition's drop (0.059% of 0.64% at release 1.1) is
+       checked by its own sign-off.
+     - the grade's sign-off ir at both levels, the maps at 1.25 times peak
+   * - G10
+     - The rail current at 1.25 times peak was given at 1.2 V, while the
+       analysis is at the slow corner's 1.08 V, 11% more current.
+     - low
+     - The figure was taken out of the specification; no decision used it.
+     - none needed

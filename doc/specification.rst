@@ -13,7 +13,8 @@ The block is built in IHP SG13G2 as two levels. ``lane_partition`` is hardened
 once and placed four times (``u_partition0`` to ``u_partition3``). The top
 ``meltwater`` holds the four instances, the lane elastic buffers, the readout
 merge, the frame sequencer, an AHB-Lite register slave and an IEEE 1149.1 TAP.
-The core clock runs at 117.5 MHz (8.51 ns).
+The core clock runs at 117.5 MHz (8.51 ns), and at 125 MHz in a second speed
+grade (section Speed grade at 125 MHz).
 
 What is seen at the ports and registers, including the outcome wherever two
 requests meet on one address or resource, is defined in the Interface. This
@@ -965,6 +966,191 @@ TAP), because without them it was not an IEEE 1149.1 TAP and could not be
 chained with the chip's other TAPs or test the interconnect to the hub
 (Design review, row F3). Only the top's RTL changed; the partition's is as
 frozen.
+
+
+Speed grade at 125 MHz
+----------------------
+
+A second speed grade of the block runs ``core_clk`` at 8.0 ns (125 MHz).
+Everything else is as in release 1.1: the function, ``DECODE_WIDTH`` = 4 and
+the hit rate per cycle, both outlines, the pin order, the macro places and
+orientations, ``fabric_clk`` and ``tck``, the uncertainties, the top's port
+budgets, the IR-drop shares, the routing layers, the cell ceilings and the
+kit's cell Liberty 0.1.4. The grade is a new implementation from synthesis on
+release 1.1's floorplan, built in ``build/grade_125mhz/`` and signed off with
+``signoff/lane_partition_125mhz.toml`` and ``signoff/meltwater_125mhz.toml``.
+Release 1.1 stays the signed-off design and rebuilds unchanged, so every
+difference is set for the grade alone: constraints in
+``constraints/grade_125mhz/``, an RTL change as a patch in
+``grade_125mhz/rtl/`` that make applies to a copy of ``rtl/``, flow scripts in
+``grade_125mhz/flow/`` where a stage differs, and 8.0 ns in every bench run
+through the benches' ``+period_ns`` plusarg, so that the power workload toggles
+at 125 MHz. Scan shift and the four-state reset time nothing and take no
+period.
+
+.. list-table:: Budgets at 8.0 ns, slow corner
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - SRAM read data to read register
+     - 8.0 - 0.25 - 7.04 + 0.55 effective lead (derived below) leaves
+       1.26 ns for setup (0.32 ns), wire and clock variation, 0.51 ns less
+       than the same lead leaves at 8.51 ns
+   * - hold into SRAM inputs
+     - 1.09 ns, the 0.05 ns hold uncertainty and the 0.09 ns hold goal,
+       less the 0.55 ns effective lead and a clock-to-output of 0.27 ns, so
+       each of the 54 driven inputs of a macro needs 0.41 ns of hold delay
+   * - boundary carry (parser)
+     - about 25 cells into the enables of the table gates, which capture them
+       about 0.3 ns before the launching registers (see below)
+   * - read-modify-write
+     - unchanged logic with 0.51 ns less time. The early clock of port B
+       costs the loop the lead and a tenth of the SRAM branch, and the hold
+       delay in front of port B adds to it, about 0.82 + 0.1 (R + S) or
+       1.06 ns together, nearly the same anywhere in the lead's window
+   * - lane input, readout output
+     - 8.0 - 3.4 = 4.6 ns and 8.0 - 3.8 = 4.2 ns, less the 0.25 ns
+       uncertainty, registers at the pins. Each input also reaches its
+       boundary-scan capture register on ``tck`` under the crossing bound of
+       one core period, counted from the registers' mean clock arrival, so
+       after the external delay and about 3.3 ns of core latency at the top,
+       about 0.9 ns is left for the input buffer and the cell at
+       ``readout_ready``
+   * - AHB-Lite
+     - 15.15 - 6.8 ns each way on ``fabric_clk``, unchanged
+   * - partition boundary
+     - registered on both sides. The top takes 4.0 ns and the partition
+       4.0 ns, about half the period each, in the partition's port budgets
+   * - scan shift
+     - unchanged, 16 ns of the 40 ns ``tck`` period on each side
+
+In release 1.1's sign-off the worst paths were the table gate's enable
+(+0.352 ns), then ends in the lane buffer, parser and prefix sum from
++0.416 ns, and at the top the input ports into their boundary-scan cells, from
++0.282 ns at ``readout_ready``. Each loses 0.51 ns at 8.0 ns and would miss the
+grade's +0.10 ns goal. No logic is changed for them. The grade is synthesized
+and placed at 8.0 ns, and the routed repair of both levels aims at the goals
+with sign-off's view of the wires, which reads the slow corner with 1.12 times
+the extracted capacitance, so the repair puts 12% on the wires near its target.
+
+The SRAM clock lead is derived once with 5% OCV on both clock branches. Below
+the point where the SRAM branch (S) leaves the register tree, the register
+branch (R) is timed early and S late, and reconvergence takes out the common
+part. ``make sram-clock-lead`` measures the lead between late arrivals,
+L = 1.05 (R - S), so the read path and the hold into the macro see
+0.95 R - 1.05 S = L - 0.1 R, and paths into the macro lose L + 0.1 S. R is at
+most the latency of a bank's registers from the partition's clock port, 1.39 to
+1.53 ns at the slow corner in release 1.1 (1.46 ns before derate), so OCV takes
+up to 0.15 ns of the lead. The macro's figures are those of section Memories,
+and the scan flop's those of section Clock tree.
+
+.. list-table:: SRAM clock lead at 8.0 ns, slow corner
+   :header-rows: 1
+
+   * - Limit
+     - Derivation
+     - Lead
+   * - lower
+     - below it the effective lead can fall under 0.60 - 0.15 = 0.45 ns, and
+       each driven input then needs more than
+       1.09 + 0.05 + 0.09 - 0.45 - 0.27 = 0.51 ns of hold delay, with the hold
+       uncertainty and the grade's hold goal in, more than one delay cell
+     - 0.6 ns
+   * - target
+     - effective lead 0.70 - 0.15 = 0.55 ns, hold delay 0.41 ns a driven
+       input, and 8.0 - 0.25 - 7.04 - 0.32 + 0.55 = 0.94 ns on the read path
+       for wire and clock variation
+     - 0.7 ns
+   * - upper
+     - the lead cancels the hold requirement at an effective
+       1.09 - 0.27 = 0.82 ns (0.82 + 0.1 R, up to 0.97 ns, as measured), and
+       beyond it only costs the paths into the macro, which have 0.51 ns less
+       than at 8.51 ns
+     - 0.8 ns
+
+The period sets neither limit, since the hold check does not depend on it and
+the read path keeps at least 0.39 + 0.45 = 0.84 ns at the lower limit. The
+lower limit rises from 0.3 to 0.6 ns because section Clock tree took the lead
+without OCV, the hold uncertainty and a hold goal, and the upper limit stays at
+0.8 ns. The grade's clock-tree stage aims at 0.7 ns, in the middle of the
+window, because the tap that it picks from the tree lands within about 0.1 ns
+of its aim. The lead must stay positive at the typical and fast corners. ``make
+sram-clock-lead`` of the grade checks every bank against this window on its
+final netlist and parasitics, one corner a session.
+
+The boundary carry runs about 25 cells from the parser's length table
+(``u_parser.table_length`` and its flags) through the chain of selects into the
+enable of the table's clock gate, ``u_parser.u_table_gate``. In release 1.1 the
+gate's clock pin sits two buffers below the partition's clock port and the gate
+drives a four-level tree to its 316 registers, so it captures the enable 1.0 to
+1.07 ns before they launch it, and that lead counts against the one-cycle loop.
+The loop held +0.352 ns at 8.51 ns only after the library update's ECO, so at
+8.0 ns it lacks 0.16 ns, and 0.26 ns against the goal. The ECO does not carry
+over, so the grade's synthesis and repair must reach at least its sizing.
+Moving the launching registers gains nothing, because in a balanced tree every
+register is clocked at the leaf latency, behind the gate by its tree.
+
+The grade's RTL patch therefore splits the table gate into one gate for each
+group of at most eight table registers: one for each of the 32 parser offsets
+(its five length bits and its complete, end-code and escape flags) and one for
+each eight bits of the 60-bit window copy, 40 gates in all. Each is placed at
+the middle of its registers, so it sits at the leaves of the tree, and the lead
+shrinks to the gate and the one leaf buffer that the tree builder puts behind
+it, about 0.4 ns. Below the point where the enable's launching and capturing
+branches part, OCV adds a tenth of the tree's latency, so the lead that counts
+is about 0.45 ns (an estimate, 0.35 to 0.55 ns as built). The enable's net
+gains one buffer level for its fanout of 40, so the loop gains about 0.5 ns of
+lead and loses about 0.2 ns to that buffer. Clock gating and the one-cycle
+loop stay.
+
+Before clock trees, synthesis and placement time a table gate's clock pin with
+its registers and would see the loop better than it is by the gate's lead. The
+grade's partition constraints therefore give every table gate's clock pin a
+clock latency of -0.45 ns, and its gated clock none (-1.0 ns for the single
+gate of release 1.1's RTL). The grade's clock-tree stage takes both off before
+it builds the tree, so that the tree builder balances the gates like any other
+sink, the constraints skip them once the tree is built, and sign-off never
+reads them.
+
+The grade's floorplan keeps the bank router in a strip along the west edge of
+the bus column, beside all four banks, where release 1.1's placer put it
+unaided. The grade's netlist was placed with the router in the channel between
+banks 0 and 1 instead, and global routing then failed at that channel's mouth.
+
+At the same activity per cycle, power rises with the clock. Scaled by 8.51/8.0
+from release 1.1's sign-off over the peak window (208.76 mW at the top,
+50.48 mW in a partition), the grade draws about 222.1 mW and 53.7 mW, and
+277.6 mW at 1.25 times peak. These estimates scale leakage too
+and stand until the grade's power window is measured at 8.0 ns. Static drop and
+current are linear in the load, so the top's VDD drop would rise from 0.913% to
+about 0.97%, past its 0.96% share, and the worst current density at 1.25 times
+peak from 33.4% to about 35.5% of the DC limit. The top grid of the grade is
+therefore redesigned at the cause that a trace of the drop by layer, strap and
+via array finds, with the taps where section Power grid and IR drop puts them.
+
+Grade grid: the trace of the top's drop, the change to the grid that it leads
+to and the figures before and after are recorded in runs/grade_125mhz_grid.rst.
+The grid must hold VDD and VSS each within the top's 0.96% share over the
+grade's peak window at 8.0 ns, which is the top's 1.2% of the 2% limit at
+1.25 times peak, as in section Power grid and IR drop, and every strap, rail
+and via array under 70% of its DC limit at 1.25 times that peak. The
+partition's own drop, 0.059% of its 0.64% share at release 1.1, rises by the
+same 6% and is checked by the grade's partition sign-off.
+
+The grade's goals are a worst setup slack of at least +0.10 ns and a worst hold
+slack of at least +0.09 ns at every corner of both levels, flat timing with at
+least +0.10 ns of setup and positive hold in both modes, and, unchanged per
+cycle, at least 15,500 hits per 1,000 cycles with every conflict-free hit
+landing within 18 cycles.
+
+``make grade`` builds both levels of the grade to GDS and hand-off views.
+``make grade-signoff`` rebuilds it and runs both whole sign-offs and every
+project check on it: the SRAM clock lead against the window above, flat timing,
+current density, the power window, the IR and current maps, scan shift and
+four-state reset with their bad inputs, and ``make grade-handoff``. Its records
+are runs/grade_125mhz_carry_loop.rst, runs/grade_125mhz_sram_lead.rst and
+runs/grade_125mhz_grid.rst.
 
 
 Estimates and their measurements
