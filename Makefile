@@ -19,6 +19,11 @@ PARTITION_SDC := constraints/lane_partition_func.sdc
 PARTITION_FLOW := flow/common/setup.tcl flow/common/tracks.tcl
 LAYOUT_ENV = DESIGN=lane_partition RESULTS=$(PARTITION)/layout NETLIST=$(PARTITION)/synth/netlist.v SDC=$(PARTITION_SDC)
 
+# the committed constraints of each level and mode, and the folder of each
+# level's final stage (a speed grade names its own)
+constraints_of = $(or $(CONSTRAINTS_$1_$2),constraints/$1_$2.sdc)
+flow_final_of = $(or $(FLOW_FINAL_$1),build/$1/final)
+
 # A stage reruns when the content of its inputs changes: each keeps a list of
 # their hashes, rewritten only when it differs.
 define hash_inputs
@@ -43,11 +48,13 @@ $(PARTITION)/synth/netlist.v: $(PARTITION)/synth/inputs.sha256
 	$(call synthesize,lane_partition,$(@D),$(PARTITION_SDC),$(PARTITION_RTL)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
 # floorplan: outline, banks, pins, scan flops, grid
+PARTITION_FLOORPLAN_SCRIPT ?= flow/lane_partition/floorplan.tcl
 $(PARTITION)/layout/floorplan.sha256: $(PARTITION)/synth/netlist.v $(PARTITION_SDC) $(PARTITION_FLOW) \
-  $(addprefix flow/lane_partition/,floorplan.tcl macros.tcl regions.tcl pins.tcl scan_swap.tcl bank_registers.tcl pdn.tcl) FORCE
+  $(addprefix flow/lane_partition/,floorplan.tcl macros.tcl regions.tcl pins.tcl scan_swap.tcl bank_registers.tcl pdn.tcl) \
+  $(PARTITION_FLOORPLAN_SCRIPT) $(PARTITION_FLOORPLAN_SCRIPT_EXTRA) FORCE
 	$(hash_inputs)
 $(PARTITION)/layout/floorplan.def: $(PARTITION)/layout/floorplan.sha256
-	$(LAYOUT_ENV) $(call layout,flow/lane_partition/floorplan.tcl,$(@D)/floorplan.log)
+	$(LAYOUT_ENV) $(call layout,$(PARTITION_FLOORPLAN_SCRIPT),$(@D)/floorplan.log)
 
 # placement and scan chains
 $(PARTITION)/layout/place.sha256: $(PARTITION)/layout/floorplan.def $(PARTITION_SDC) $(PARTITION_FLOW) \
@@ -100,20 +107,22 @@ cts: $(PARTITION)/layout/cts.def
 route: $(PARTITION)/layout/route.def
 eco: $(PARTITION)/layout/eco.def
 final: $(PARTITION)/final/final.def $(PARTITION)/final/final.gds
+PARTITION_CTS_SCRIPT ?= flow/lane_partition/cts.tcl
 $(PARTITION)/layout/cts.sha256: $(PARTITION)/layout/place.def $(PARTITION_SDC) $(PARTITION_FLOW) \
-  $(addprefix flow/lane_partition/,cts.tcl sram_clock.tcl reports.tcl) FORCE
+  $(addprefix flow/lane_partition/,cts.tcl sram_clock.tcl reports.tcl) $(PARTITION_CTS_SCRIPT) $(PARTITION_CTS_SCRIPT_EXTRA) FORCE
 	$(hash_inputs)
 $(PARTITION)/layout/cts.def: $(PARTITION)/layout/cts.sha256
-	$(LAYOUT_ENV) $(call layout,flow/lane_partition/cts.tcl,$(@D)/cts.log)
+	$(LAYOUT_ENV) $(call layout,$(PARTITION_CTS_SCRIPT),$(@D)/cts.log)
 $(PARTITION)/layout/route.sha256: $(PARTITION)/layout/cts.def $(PARTITION_SDC) $(PARTITION_FLOW) flow/lane_partition/route.tcl FORCE
 	$(hash_inputs)
 $(PARTITION)/layout/route.def: $(PARTITION)/layout/route.sha256
 	$(LAYOUT_ENV) $(call layout,flow/lane_partition/route.tcl,$(@D)/route.log)
+PARTITION_ECO_SCRIPT ?= flow/lane_partition/eco.tcl
 $(PARTITION)/layout/eco.sha256: $(PARTITION)/layout/route.def $(PARTITION_SDC) $(PARTITION_FLOW) \
-  flow/lane_partition/eco.tcl flow/lane_partition/reports.tcl $(ROUTED_REPAIR) FORCE
+  flow/lane_partition/eco.tcl flow/lane_partition/reports.tcl $(ROUTED_REPAIR) $(PARTITION_ECO_SCRIPT) $(PARTITION_ECO_SCRIPT_EXTRA) FORCE
 	$(hash_inputs)
 $(PARTITION)/layout/eco.def: $(PARTITION)/layout/eco.sha256
-	$(LAYOUT_ENV) $(call layout,flow/lane_partition/eco.tcl,$(@D)/eco.log)
+	$(LAYOUT_ENV) $(call layout,$(PARTITION_ECO_SCRIPT),$(@D)/eco.log)
 $(PARTITION)/final/inputs.sha256: $(PARTITION)/layout/eco.def $(PARTITION_SDC) $(PARTITION_FLOW) \
   flow/lane_partition/final.tcl flow/lane_partition/reports.tcl FORCE
 	$(hash_inputs)
@@ -245,7 +254,8 @@ NETLIST_lane_partition := $(PARTITION)/layout/place.v
 NETLIST_meltwater := build/meltwater/layout/place.v
 NETLIST ?= $(NETLIST_$(LEVEL))
 PARTITION_NETLIST ?= $(PARTITION)/layout/place.v
-SIM_DIR ?= build/sims/$(LEVEL)
+SIM_ROOT ?= build/sims
+SIM_DIR ?= $(SIM_ROOT)/$(LEVEL)
 SIM_CELLS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 SIM_MODELS := $(SIM_CELLS) tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
 # the SRAM model logs its writes into this package, which goes first
@@ -325,14 +335,15 @@ sram-clock-lead-faults: $(RELEASE_FINAL_lane_partition)/final.v
 # of BIST on all banks; the sign-off configurations must name the heavier
 .PHONY: power-window power-window-faults
 POWER_WINDOW_CONFIGURATIONS := $(foreach level,lane_partition meltwater,--configuration $(level)=signoff/$(RELEASE_SIGNOFF_$(level)).toml)
+POWER_WINDOW ?= build/power_window
 power-window: $(RELEASE_FINAL_lane_partition)/final.gds $(RELEASE_FINAL_meltwater)/final.gds
-	$(PYTHON) scripts/power_window.py --out build/power_window --chosen workload $(POWER_WINDOW_CONFIGURATIONS) | tee build/power_window.txt
+	$(PYTHON) scripts/power_window.py --out $(POWER_WINDOW) --chosen workload $(POWER_WINDOW_CONFIGURATIONS) | tee $(POWER_WINDOW).txt
 
 # the reports of power-window, read as if the configurations named the BIST window
 power-window-faults:
-	@if $(PYTHON) scripts/power_window.py --out build/power_window --chosen bist --reports $(POWER_WINDOW_CONFIGURATIONS) > build/power_window_fault.txt; then \
+	@if $(PYTHON) scripts/power_window.py --out $(POWER_WINDOW) --chosen bist --reports $(POWER_WINDOW_CONFIGURATIONS) > $(POWER_WINDOW)_fault.txt; then \
 	  echo "the BIST window passed as the peak"; exit 1; fi
-	@grep "^FAIL sign-off's power window is test=bist" build/power_window_fault.txt
+	@grep "^FAIL sign-off's power window is test=bist" $(POWER_WINDOW)_fault.txt
 
 
 # flat timing of the top with its partitions, each mode and corner a session
@@ -342,20 +353,21 @@ FLAT_PARTITION_DIR ?= $(RELEASE_FINAL_lane_partition)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/final.v
 FLAT_LIB_DIR ?= $(RELEASE_LIB_DIR)
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
+FLAT_SCRIPT ?= scripts/flat_timing.tcl
 .PHONY: flat-timing flat-timing-faults
 flat-timing: $(addprefix $(FLAT)/,$(addsuffix .log,$(FLAT_RUNS)))
 	@cat $^ | grep -E '^(PASS|FAIL) ' | tee $(FLAT)/summary.txt
 	@! grep -q '^FAIL' $(FLAT)/summary.txt
 $(FLAT)/%.log: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_DIR)/final.v \
   $(foreach corner,slow typ fast,$(FLAT_TOP_DIR)/meltwater_$(corner).spef $(FLAT_PARTITION_DIR)/lane_partition_$(corner).spef) \
-  scripts/flat_timing.tcl constraints/meltwater_func.sdc constraints/meltwater_shift.sdc
+  $(FLAT_SCRIPT) $(call constraints_of,meltwater,func) $(call constraints_of,meltwater,shift)
 	@mkdir -p $(@D)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	MODE=$$mode CORNER=$$corner CELL_LIB=$(FLAT_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$(word 2,$(subst _, ,$*))).lib \
+	MODE=$$mode SDC=$(call constraints_of,meltwater,$(word 1,$(subst _, ,$*))) CORNER=$$corner CELL_LIB=$(FLAT_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_$(word 2,$(subst _, ,$*))).lib \
 	  SRAM_LIB=$(KIT)/sg13g2_sram/lib/$(SRAM)_$(SRAM_CORNER_$(word 2,$(subst _, ,$*))).lib \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_DIR)/meltwater_$$corner.spef \
 	  PARTITION_NETLIST=$(FLAT_PARTITION_DIR)/final.v PARTITION_SPEF=$(FLAT_PARTITION_DIR)/lane_partition_$$corner.spef REPORTS=$(@D)/reports \
-	  sta -exit scripts/flat_timing.tcl > $@.new 2>&1 || true
+	  sta -exit $(FLAT_SCRIPT) > $@.new 2>&1 || true
 	@grep -qE '^(PASS|FAIL) $*:' $@.new || { tail -5 $@.new; echo "FAIL $*: no result"; exit 1; }
 	@mv $@.new $@
 
@@ -464,3 +476,4 @@ include flow/maps.mk
 include flow/handoff.mk
 include flow/library_update.mk
 include flow/eco.mk
+include flow/grade_125mhz.mk

@@ -28,9 +28,9 @@ handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(RELEASE_FINAL_$1)/$1_$(mode).sd
 # to each corner as sign-off scales its own.
 corner-spef: $(foreach level,$(HANDOFF_LEVELS),$(call corner_spefs,$(level)))
 define corner_parasitics
-$(call level_spefs,build/$1/final,$1) &: build/$1/final/final.def flow/common/extract_corners.tcl
-	LEVEL=$1 DB=build/$1/final/final.odb OUT=build/$1/final \
-	  $$(call layout,flow/common/extract_corners.tcl,build/$1/final/extract_corners.log)
+$(call level_spefs,$(call flow_final_of,$1),$1) &: $(call flow_final_of,$1)/final.def flow/common/extract_corners.tcl
+	LEVEL=$1 DB=$(call flow_final_of,$1)/final.odb OUT=$(call flow_final_of,$1) \
+	  $$(call layout,flow/common/extract_corners.tcl,$(call flow_final_of,$1)/extract_corners.log)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call corner_parasitics,$(level))))
 
@@ -52,8 +52,8 @@ spef-compare: corner-spef
 # written out whole, with at_mean_arrival's reference register by name.
 handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sdcs,$(level)))
 define handoff_constraints
-$(RELEASE_FINAL_$1)/$1_$2.sdc: $(RELEASE_FINAL_$1)/final.def $(call corner_spefs,$1) constraints/$1_$2.sdc flow/common/handoff_sdc.tcl
-	DB=$(RELEASE_FINAL_$1)/final.odb SDC=constraints/$1_$2.sdc OUT=$$@ \
+$(RELEASE_FINAL_$1)/$1_$2.sdc: $(RELEASE_FINAL_$1)/final.def $(call corner_spefs,$1) $(call constraints_of,$1,$2) flow/common/handoff_sdc.tcl
+	DB=$(RELEASE_FINAL_$1)/final.odb SDC=$(call constraints_of,$1,$2) OUT=$$@ \
 	  $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_libs_$1,$(corner))" \
 	  SPEF_$(corner)=$(RELEASE_FINAL_$1)/$1_$(corner).spef) \
 	  $$(call layout,flow/common/handoff_sdc.tcl,$(RELEASE_FINAL_$1)/$1_$2_sdc.log)
@@ -68,7 +68,7 @@ HANDOFF_SDC_TOLERANCE_NS := 0.005
 handoff_sdc_check = LEVEL=$1 MODE=$2 NETLIST=$(RELEASE_FINAL_$1)/final.v LEFS="$(HANDOFF_LEFS_$1)" \
   $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_libs_$1,$(corner))" \
   SPEF_$(corner)=$(RELEASE_FINAL_$1)/$1_$(corner).spef) \
-  COMMITTED=constraints/$1_$2.sdc HANDOFF=$3 TOLERANCE=$(HANDOFF_SDC_TOLERANCE_NS) \
+  COMMITTED=$(call constraints_of,$1,$2) HANDOFF=$3 TOLERANCE=$(HANDOFF_SDC_TOLERANCE_NS) \
   $(call layout_status,scripts/handoff_sdc_check.tcl,$4)
 
 handoff-sdc-check: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sdcs,$(level)))
@@ -144,7 +144,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call corner_spefs,$(level)) $(call 
 	    { echo "FAIL $(level) hand-off: the maps were drawn on '$(MAPS_DEF_$(level))', not on the final layout"; exit 1; }; \
 	  { echo "$(level) hand-off"; echo "commit $$commit"; \
 	    echo "final layout $$(sha256sum < $(RELEASE_FINAL_$(level))/final.def | cut -c1-64) ($(RELEASE_FINAL_$(level))/final.def)"; \
-	    echo "ECO eco/$(level).tcl (library update) on release 1.0's final layout $$(sha256sum < build/$(level)/final/final.def | cut -c1-64)"; \
+	    $(if $(HANDOFF_ORIGIN),echo "$(HANDOFF_ORIGIN)",echo "ECO eco/$(level).tcl (library update) on release 1.0's final layout $$(sha256sum < build/$(level)/final/final.def | cut -c1-64)"); \
 	    echo "cell Liberty revision $(RELEASE_LIB_REVISION) (the kit's own), which sign-off reads, in every timing view and constraint here"; \
 	    if [ $$changed -eq 0 ]; then echo "work tree clean"; \
 	    else echo "work tree not clean: $$changed paths differ from the commit"; git status --porcelain | sed 's/^/  /'; fi; \

@@ -1,12 +1,14 @@
 TOP := build/meltwater
 TOP_RTL := rtl/meltwater_pkg.sv $(filter-out rtl/meltwater_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC := constraints/meltwater_func.sdc
-TOP_PARTITION_FLOORPLAN := build/lane_partition/layout/floorplan
+# the partition's own build, whose floorplan, views and GDS the top takes
+TOP_PARTITION_DIR ?= build/lane_partition
+TOP_PARTITION_FLOORPLAN := $(TOP_PARTITION_DIR)/layout/floorplan
 # The top is built on the routed partition's views. Continuous integration,
 # which places but does not route the partition, gives the floorplan's
 # abstract and the placed partition's early views instead.
-TOP_PARTITION_LEF ?= build/lane_partition/views/lane_partition.lef
-TOP_PARTITION_LIB ?= build/lane_partition/views/lane_partition_slow.lib
+TOP_PARTITION_LEF ?= $(TOP_PARTITION_DIR)/views/lane_partition.lef
+TOP_PARTITION_LIB ?= $(TOP_PARTITION_DIR)/views/lane_partition_slow.lib
 TOP_PARTITION_FAST_LIB ?= $(subst _slow.lib,_fast.lib,$(TOP_PARTITION_LIB))
 TOP_COMMON := flow/meltwater/settings.tcl flow/meltwater/load.tcl flow/common/tracks.tcl
 TOP_LAYOUT_ENV = RESULTS=$(TOP)/layout NETLIST=$(TOP)/synth/netlist.v SDC=$(TOP_SDC) \
@@ -60,10 +62,11 @@ $(TOP)/layout/scan.def: $(TOP)/layout/scan.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/scan.tcl,$(@D)/scan.log)
 
 # power grid and taps
-$(TOP)/layout/grid.sha256: $(TOP)/layout/scan.def $(TOP_COMMON) flow/meltwater/grid.tcl flow/meltwater/straps.tcl FORCE
+TOP_GRID_SCRIPT ?= flow/meltwater/grid.tcl
+$(TOP)/layout/grid.sha256: $(TOP)/layout/scan.def $(TOP_COMMON) $(TOP_GRID_SCRIPT) flow/meltwater/straps.tcl FORCE
 	$(hash_inputs)
 $(TOP)/layout/grid.def: $(TOP)/layout/grid.sha256
-	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/grid.tcl,$(@D)/grid.log)
+	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,$(TOP_GRID_SCRIPT),$(@D)/grid.log)
 
 # placement and scan chains
 $(TOP)/layout/place.sha256: $(TOP)/layout/grid.def $(TOP_COMMON) $(TOP_PARTITION_LIB) $(TOP_PARTITION_FAST_LIB) \
@@ -73,7 +76,7 @@ $(TOP)/layout/place.def: $(TOP)/layout/place.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/place.tcl,$(@D)/place.log)
 
 # clock trees, routing and the final layout
-TOP_PARTITION_LATENCY ?= build/lane_partition/final/clock_latency.txt
+TOP_PARTITION_LATENCY ?= $(TOP_PARTITION_DIR)/final/clock_latency.txt
 $(TOP)/layout/cts.sha256: $(TOP)/layout/place.def $(TOP_COMMON) $(TOP_PARTITION_LIB) $(TOP_PARTITION_LATENCY) \
   flow/meltwater/cts.tcl flow/meltwater/clock_balance.tcl FORCE
 	$(hash_inputs)
@@ -100,9 +103,9 @@ $(TOP)/final/final.def: $(TOP)/final/inputs.sha256
 	$(TOP_LAYOUT_ENV) FINAL=$(@D) $(TOP_RUN) $(call layout,flow/meltwater/final.tcl,$(@D)/final.log)
 
 # GDS of the top, with the routed partition's own GDS in each instance
-$(TOP)/final/final.gds: $(TOP)/final/final.def build/lane_partition/final/final.gds flow/common/stream.py
+$(TOP)/final/final.gds: $(TOP)/final/final.def $(TOP_PARTITION_DIR)/final/final.gds flow/common/stream.py
 	klayout -zz -r flow/common/stream.py -rd design=$< -rd gds=$@ -rd top=meltwater \
-	  -rd lefs="$(CELL_LEFS) $(TOP_PARTITION_LEF)" -rd cells="$(CELL_GDS) build/lane_partition/final/final.gds" \
+	  -rd lefs="$(CELL_LEFS) $(TOP_PARTITION_LEF)" -rd cells="$(CELL_GDS) $(TOP_PARTITION_DIR)/final/final.gds" \
 	  > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
 
 # hand-off views of the routed top, each corner in a session of its own
@@ -114,7 +117,7 @@ $(TOP)/views/view.sdc: $(TOP_SDC)
 	grep -v '^set_driving_cell' $< > $@
 $(TOP)/views/meltwater_%.lib: $(TOP)/final/final.def $(TOP)/final/meltwater_%.spef $(TOP)/views/view.sdc flow/meltwater/view.tcl
 	VIEW_DB=$(TOP)/final/final.odb VIEW_SPEF=$(TOP)/final/meltwater_$*.spef VIEW_SDC=$(TOP)/views/view.sdc VIEW=$@ CORNER=$* \
-	  CELL_LIB_DIR=$(TIMING_LIB_DIR) CELL_CORNER=$(CELL_CORNER_$*) PARTITION_VIEW=build/lane_partition/views/lane_partition_$*.lib \
+	  CELL_LIB_DIR=$(TIMING_LIB_DIR) CELL_CORNER=$(CELL_CORNER_$*) PARTITION_VIEW=$(TOP_PARTITION_DIR)/views/lane_partition_$*.lib \
 	  $(call layout,flow/meltwater/view.tcl,$(@D)/view_$*.log)
 
 # pictures of the placed and the routed top
