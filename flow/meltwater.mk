@@ -84,19 +84,22 @@ $(TOP)/layout/cts.def: $(TOP)/layout/cts.sha256
 	$(TOP_LAYOUT_ENV) PARTITION_CLOCK_LATENCY=$(TOP_PARTITION_LATENCY) $(TOP_RUN) \
 	  $(call layout,flow/meltwater/cts.tcl,$(@D)/cts.log)
 .PRECIOUS: $(TOP)/layout/%_shift.sha256 $(TOP)/layout/%_shift.def
-$(TOP)/layout/%_shift.sha256: $(TOP)/layout/%.def $(TOP_COMMON) constraints/meltwater_shift.sdc flow/meltwater/shift_hold.tcl $(ROUTED_REPAIR) FORCE
+TOP_SHIFT_HOLD_SCRIPT ?= flow/meltwater/shift_hold.tcl
+$(TOP)/layout/%_shift.sha256: $(TOP)/layout/%.def $(TOP_COMMON) constraints/meltwater_shift.sdc flow/meltwater/shift_hold.tcl $(ROUTED_REPAIR) \
+  $(TOP_SHIFT_HOLD_SCRIPT) $(TOP_REPAIR_EXTRA) FORCE
 	$(hash_inputs)
 $(TOP)/layout/%_shift.def: $(TOP)/layout/%_shift.sha256
 	$(TOP_LAYOUT_ENV) SDC=constraints/meltwater_shift.sdc STAGE=$* $(TOP_RUN) \
-	  $(call layout,flow/meltwater/shift_hold.tcl,$(@D)/$*_shift.log)
+	  $(call layout,$(TOP_SHIFT_HOLD_SCRIPT),$(@D)/$*_shift.log)
 $(TOP)/layout/route.sha256: $(TOP)/layout/cts_shift.def $(TOP_COMMON) flow/meltwater/route.tcl FORCE
 	$(hash_inputs)
 $(TOP)/layout/route.def: $(TOP)/layout/route.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/route.tcl,$(@D)/route.log)
-$(TOP)/layout/eco.sha256: $(TOP)/layout/route.def $(TOP_COMMON) flow/meltwater/eco.tcl $(ROUTED_REPAIR) FORCE
+TOP_ECO_SCRIPT ?= flow/meltwater/eco.tcl
+$(TOP)/layout/eco.sha256: $(TOP)/layout/route.def $(TOP_COMMON) flow/meltwater/eco.tcl $(ROUTED_REPAIR) $(TOP_ECO_SCRIPT) $(TOP_REPAIR_EXTRA) FORCE
 	$(hash_inputs)
 $(TOP)/layout/eco.def: $(TOP)/layout/eco.sha256
-	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/eco.tcl,$(@D)/eco.log)
+	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,$(TOP_ECO_SCRIPT),$(@D)/eco.log)
 $(TOP)/final/inputs.sha256: $(TOP)/layout/eco_shift.def $(TOP_COMMON) flow/meltwater/final.tcl FORCE
 	$(hash_inputs)
 $(TOP)/final/final.def: $(TOP)/final/inputs.sha256

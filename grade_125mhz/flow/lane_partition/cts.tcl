@@ -20,11 +20,12 @@ foreach bank $banks {
 }
 
 # The constraints clock the table gates early for synthesis and placement
-# only. The tree builder would take that latency as a wish and build it, so it
-# is taken off first and the gates are balanced like any other sink.
+# only, and the gates come off the tree until their taps are chosen.
 set table_gates [get_cells u_parser.*u_table_gate.u_cell]
 unset_clock_latency [get_pins -of_objects $table_gates -filter "name == CLK || name == GCLK"]
 unset ::table_gate_latency
+source grade_125mhz/flow/lane_partition/table_gate_clock.tcl
+set table_gate_insts [disconnect_table_gates $table_gates]
 
 # leaves of eight at most (the kit's fanout limit), with edges sharp enough
 # for 150 ps at the typical corner
@@ -34,6 +35,7 @@ estimate_parasitics -placement
 
 set halo 10.0
 source grade_125mhz/flow/lane_partition/sram_clock.tcl
+connect_table_gates $table_gate_insts
 report_clock_skew
 
 # port budgets now count from the registers' mean clock arrival

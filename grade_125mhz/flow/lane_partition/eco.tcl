@@ -20,6 +20,12 @@ proc eco_figures {} {
 }
 
 set before [eco_figures]
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is picked again on the extracted wires, as sign-off picks it. Picked
+# before the wires, it was another register, and sign-off read hold at the
+# scan inputs 0.07 ns worse than this session.
+with_output_to_variable sdc_messages { read_sdc $::env(SDC) }
 set stage eco_before
 source flow/lane_partition/reports.tcl
 
