@@ -64,7 +64,7 @@ reason = "in scan shift u_reset_sync passes rst_n straight to the registers, and
 
 # the steady window of full-rate accumulation, which the workload run marks
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=8.0"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 

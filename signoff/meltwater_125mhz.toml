@@ -69,7 +69,7 @@ reason = "registers become scan flops after the floorplan and are stitched into 
 # Supply enters only at the six TopMetal2 taps of each rail (integration
 # notes), two on the north edge and two on each side edge.
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=8.0"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
 sources.VDD = [["TopMetal2", 928.0, 1513.3], ["TopMetal2", 2828.0, 1513.3], ["TopMetal2", 6.0, 208.78], ["TopMetal2", 6.0, 568.78], ["TopMetal2", 3792.24, 208.78], ["TopMetal2", 3792.24, 568.78]]
