@@ -18,9 +18,12 @@ export SHARE_REPAIR := $(abspath tools/share_repair.tcl)
 # Speed grade at 125 MHz)
 GRADE_SRAM_LEAD_SLOW := 0.6 0.8
 
-# a trial can give the partition another folder or RTL
+# a trial can give either level another folder, RTL or stage script
 GRADE_PARTITION ?= $(GRADE)/lane_partition
 GRADE_PARTITION_RTL ?= $(addprefix $(GRADE)/,$(PARTITION_RTL))
+GRADE_TOP ?= $(GRADE)/meltwater
+GRADE_TOP_SHIFT_HOLD ?= $(GRADE_SOURCE)/flow/meltwater/shift_hold.tcl
+GRADE_TOP_ECO ?= $(GRADE_SOURCE)/flow/meltwater/eco.tcl
 
 GRADE_VARS = PARTITION=$(GRADE_PARTITION) PARTITION_SDC=$(GRADE_CONSTRAINTS)/lane_partition_func.sdc \
   PARTITION_RTL="$(GRADE_PARTITION_RTL)" \
@@ -28,10 +31,10 @@ GRADE_VARS = PARTITION=$(GRADE_PARTITION) PARTITION_SDC=$(GRADE_CONSTRAINTS)/lan
   PARTITION_FLOORPLAN_SCRIPT_EXTRA=$(GRADE_SOURCE)/flow/lane_partition/router_region.tcl \
   PARTITION_CTS_SCRIPT=$(GRADE_SOURCE)/flow/lane_partition/cts.tcl PARTITION_CTS_SCRIPT_EXTRA="$(addprefix $(GRADE_SOURCE)/flow/lane_partition/,sram_clock.tcl table_gate_clock.tcl)" \
   PARTITION_ECO_SCRIPT=$(GRADE_SOURCE)/flow/lane_partition/eco.tcl PARTITION_ECO_SCRIPT_EXTRA=$(SHARE_REPAIR) \
-  TOP=$(GRADE)/meltwater TOP_SDC=$(GRADE_CONSTRAINTS)/meltwater_func.sdc TOP_RTL="$(addprefix $(GRADE)/,$(TOP_RTL))" \
+  TOP=$(GRADE_TOP) TOP_SDC=$(GRADE_CONSTRAINTS)/meltwater_func.sdc TOP_RTL="$(addprefix $(GRADE)/,$(TOP_RTL))" \
   TOP_PARTITION_DIR=$(GRADE)/lane_partition TOP_GRID_SCRIPT=$(GRADE_SOURCE)/flow/meltwater/grid.tcl \
-  TOP_ECO_SCRIPT=$(GRADE_SOURCE)/flow/meltwater/eco.tcl TOP_SHIFT_HOLD_SCRIPT=$(GRADE_SOURCE)/flow/meltwater/shift_hold.tcl \
-  TOP_REPAIR_EXTRA=$(SHARE_REPAIR) \
+  TOP_ECO_SCRIPT=$(GRADE_TOP_ECO) TOP_SHIFT_HOLD_SCRIPT=$(GRADE_TOP_SHIFT_HOLD) TOP_SHIFT_HOLD_CORNERS="slow fast" TOP_ECO_CORNERS="slow fast" \
+  TOP_REPAIR_EXTRA="$(SHARE_REPAIR) $(GRADE_SOURCE)/flow/meltwater/scan_port_paths.tcl" \
   TIMING_LIB_DIR=$(RELEASE_LIB_DIR) \
   RELEASE_FINAL_lane_partition=$(GRADE)/lane_partition/final RELEASE_FINAL_meltwater=$(GRADE)/meltwater/final \
   RELEASE_VIEWS_lane_partition=$(GRADE)/lane_partition/views RELEASE_VIEWS_meltwater=$(GRADE)/meltwater/views \

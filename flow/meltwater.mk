@@ -88,9 +88,14 @@ TOP_SHIFT_HOLD_SCRIPT ?= flow/meltwater/shift_hold.tcl
 $(TOP)/layout/%_shift.sha256: $(TOP)/layout/%.def $(TOP_COMMON) constraints/meltwater_shift.sdc flow/meltwater/shift_hold.tcl $(ROUTED_REPAIR) \
   $(TOP_SHIFT_HOLD_SCRIPT) $(TOP_REPAIR_EXTRA) FORCE
 	$(hash_inputs)
+# a flow can run the stage once for each corner, one corner a session
+TOP_SHIFT_HOLD_CORNERS ?=
 $(TOP)/layout/%_shift.def: $(TOP)/layout/%_shift.sha256
-	$(TOP_LAYOUT_ENV) SDC=constraints/meltwater_shift.sdc STAGE=$* $(TOP_RUN) \
-	  $(call layout,$(TOP_SHIFT_HOLD_SCRIPT),$(@D)/$*_shift.log)
+	$(if $(TOP_SHIFT_HOLD_CORNERS),$(foreach corner,$(TOP_SHIFT_HOLD_CORNERS),\
+	  $(TOP_LAYOUT_ENV) SDC=constraints/meltwater_shift.sdc STAGE=$* SHIFT_CORNER=$(corner) $(TOP_RUN) \
+	  $(call layout,$(TOP_SHIFT_HOLD_SCRIPT),$(@D)/$*_shift_$(corner).log);),\
+	  $(TOP_LAYOUT_ENV) SDC=constraints/meltwater_shift.sdc STAGE=$* $(TOP_RUN) \
+	  $(call layout,$(TOP_SHIFT_HOLD_SCRIPT),$(@D)/$*_shift.log))
 $(TOP)/layout/route.sha256: $(TOP)/layout/cts_shift.def $(TOP_COMMON) flow/meltwater/route.tcl FORCE
 	$(hash_inputs)
 $(TOP)/layout/route.def: $(TOP)/layout/route.sha256
@@ -98,8 +103,11 @@ $(TOP)/layout/route.def: $(TOP)/layout/route.sha256
 TOP_ECO_SCRIPT ?= flow/meltwater/eco.tcl
 $(TOP)/layout/eco.sha256: $(TOP)/layout/route.def $(TOP_COMMON) flow/meltwater/eco.tcl $(ROUTED_REPAIR) $(TOP_ECO_SCRIPT) $(TOP_REPAIR_EXTRA) FORCE
 	$(hash_inputs)
+TOP_ECO_CORNERS ?=
 $(TOP)/layout/eco.def: $(TOP)/layout/eco.sha256
-	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,$(TOP_ECO_SCRIPT),$(@D)/eco.log)
+	$(if $(TOP_ECO_CORNERS),$(foreach corner,$(TOP_ECO_CORNERS),\
+	  $(TOP_LAYOUT_ENV) ECO_CORNER=$(corner) $(TOP_RUN) $(call layout,$(TOP_ECO_SCRIPT),$(@D)/eco_$(corner).log);),\
+	  $(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,$(TOP_ECO_SCRIPT),$(@D)/eco.log))
 $(TOP)/final/inputs.sha256: $(TOP)/layout/eco_shift.def $(TOP_COMMON) flow/meltwater/final.tcl FORCE
 	$(hash_inputs)
 $(TOP)/final/final.def: $(TOP)/final/inputs.sha256

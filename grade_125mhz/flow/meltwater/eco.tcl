@@ -3,7 +3,23 @@ source $flow_dir/settings.tcl
 source $flow_dir/load.tcl
 source $::env(SHARE_REPAIR)
 set ::clock_tree_built 1
-load_stage route
+
+# One corner a session, slow for setup and then fast for hold, as sign-off
+# times them (see shift_hold.tcl).
+set corner $::env(ECO_CORNER)
+proc read_timing_libraries {} {
+  global kit corner
+  set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+  define_corners $corner
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  read_liberty -corner $corner $::env([string toupper "PARTITION_${corner}_LIB"])
+  set_dont_use $::dont_use_cells
+}
+if {$corner eq "slow"} {
+  load_stage route
+} else {
+  load_stage eco_slow
+}
 source flow/common/cut_resistance.tcl
 set_propagated_clock [all_clocks]
 set reports $results/reports
@@ -24,8 +40,13 @@ proc eco_figures {} {
 }
 
 set before [eco_figures]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_hold.rpt
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is picked again on the extracted wires, as sign-off picks it.
+with_output_to_variable sdc_messages { read_sdc $::env(SDC) }
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_${corner}_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_${corner}_before_hold.rpt
 
 # Sign-off reads the slow corner with 1.12 times the extracted capacitance,
 # and the repair below only acts on a limit that is broken here, so its load
@@ -59,14 +80,22 @@ proc tighten_load_limits {share} {
 set ::tightened_pins [dict create]
 
 # The last setup, hold, slew and capacitance misses, repaired on the routed
-# database with scan_en free, as the release flow's stage does. At 8.0 ns the repair
-# also aims at the grade's setup goal, with 12% on the wires near its target
-# for sign-off's reading of the slow corner, and holds a margin for its reading
-# of the fast one, which sees 0.88 times the extracted capacitance.
-# A second pass takes the buffers that the first one added.
-set setup_margin 0.15
-set hold_margin 0.15
-set wire_share 0.12
+# database with scan_en free, as the release flow's stage does. At 8.0 ns the
+# slow pass aims at the grade's setup goal, with 12% on the wires near its
+# target for sign-off's 1.12 times the extracted capacitance there. The fast
+# pass holds a margin for sign-off's reading of that corner, which sees 0.88
+# times the capacitance. A second round takes the buffers that the first one
+# added.
+# The fast pass keeps the boundary-scan paths at the ports as they are
+# (scan_port_paths.tcl), and the slow one may size them for setup.
+source grade_125mhz/flow/meltwater/scan_port_paths.tcl
+if {$corner eq "fast"} {
+  find_scan_port_paths
+  keep_scan_port_paths
+}
+set setup_margin [dict get {slow 0.15 fast 0.0} $corner]
+set hold_margin [dict get {slow 0.0 fast 0.20} $corner]
+set wire_share [dict get {slow 0.12 fast 0.0} $corner]
 tighten_load_limits 0.15
 unset_case_analysis [get_ports scan_en]
 repair_on_extracted_wires_with_load_margin $setup_margin $hold_margin $wire_share 15
@@ -80,15 +109,22 @@ if {[tighten_load_limits 0.15] > 0} {
 check_antennas
 
 set after [eco_figures]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_${corner}_hold.rpt
 
-set file [open $reports/eco_summary.txt w]
+set file [open $reports/eco_${corner}_summary.txt w]
 puts $file [format "%-28s %10s %10s" figure before after]
 foreach name {"setup slack (ns)" "setup TNS (ns)" "hold slack (ns)" "slew violations" "capacitance violations" "fanout violations"} old $before new $after {
   puts $file [format "%-28s %10s %10s" $name $old $new]
 }
 close $file
-puts [read [open $reports/eco_summary.txt]]
+puts [read [open $reports/eco_${corner}_summary.txt]]
 
-save_stage eco
+if {$corner eq "fast"} {
+  release_scan_port_paths
+}
+if {$corner eq "slow"} {
+  save_stage eco_slow
+} else {
+  save_stage eco
+}
