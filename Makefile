@@ -210,7 +210,7 @@ model-check:
 	  echo "model check passed a corrupted stream"; exit 1; fi
 
 # every step runs, and the last line counts them
-CI_STEPS := model-check ci-bench ci-partition-bench ci-release-lock ci-flow check-floorplan-faults checks-faults
+CI_STEPS := model-check ci-bench ci-partition-bench ci-release-lock ci-grade-lock ci-flow check-floorplan-faults checks-faults
 ci:
 	@mkdir -p build
 	@passed=0; failed=0; \
