@@ -49,7 +49,8 @@ GRADE_VARS = PARTITION=$(GRADE_PARTITION) PARTITION_SDC=$(GRADE_CONSTRAINTS)/lan
   HANDOFF_ORIGIN="$(GRADE_NAME): built from synthesis at 8.0 ns on release 1.1's floorplan, RTL patches $(notdir $(GRADE_PATCHES))" \
   SIM_ROOT=$(GRADE)/sims
 
-.PHONY: grade-rtl grade grade-stages grade-build grade-signoff grade-handoff ci-grade-lock
+.PHONY: grade-rtl grade grade-stages grade-build grade-signoff grade-handoff ci-grade-lock grade-supply-trace \
+  grade-supply-trace-faults
 
 # the RTL with the grade's patches, each file rewritten only when it differs
 $(GRADE)/rtl/inputs.sha256: $(GRADE_RELEASE_RTL) $(GRADE_PATCHES) FORCE
@@ -77,9 +78,48 @@ grade-stages: grade-rtl
 
 # the grade's whole sign-off and every project check on it
 grade-signoff: grade-rtl
-	$(MAKE) --no-print-directory signoff $(GRADE_VARS) SIGNOFF_STEPS="grade-build $(filter-out signoff-build,$(SIGNOFF_STEPS))"
+	$(MAKE) --no-print-directory signoff $(GRADE_VARS) \
+	  SIGNOFF_STEPS="grade-build $(filter-out signoff-build,$(SIGNOFF_STEPS)) grade-supply-trace grade-supply-trace-faults"
 grade-handoff: grade-rtl
 	$(MAKE) --no-print-directory handoff $(GRADE_VARS)
+
+# the top's static drop on each rail, traced from its taps to the worst cell
+# node through sign-off's current file and split by layer, strap and via array
+GRADE_TRACE := $(GRADE)/supply_trace
+GRADE_TRACE_IR ?= build/signoff/meltwater_125mhz/ir
+GRADE_TRACE_DEF ?= build/signoff/meltwater_125mhz/layout/final.def
+GRADE_TRACE_CELLS := $(DENSITY_CELLS) $(GRADE)/lane_partition/views/lane_partition.lef
+# $(call supply_trace,net,ir folder)
+supply_trace = $(PYTHON) scripts/supply_trace.py --def $(GRADE_TRACE_DEF) --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+  $(addprefix --cells ,$(GRADE_TRACE_CELLS)) --net $1 --current $2/$1.current.csv --voltage $2/$1.voltage.csv
+grade-supply-trace:
+	@mkdir -p $(GRADE_TRACE)
+	@failed=0; \
+	for net in VDD VSS; do \
+	  $(call supply_trace,$$net,$(GRADE_TRACE_IR)) > $(GRADE_TRACE)/$$net.txt 2>&1 || failed=1; \
+	  grep -q '^PASS \|^FAIL ' $(GRADE_TRACE)/$$net.txt || { echo "FAIL $$net trace: no result" >> $(GRADE_TRACE)/$$net.txt; failed=1; }; \
+	done; \
+	grep -h '^PASS \|^FAIL ' $(GRADE_TRACE)/VDD.txt $(GRADE_TRACE)/VSS.txt | tee $(GRADE_TRACE)/summary.txt; \
+	test $$failed -eq 0
+
+# Each awk script edits a copy of the file that its '# file:' line names, and
+# the trace of VDD must fail with the message of its '# fails:' line.
+grade-supply-trace-faults:
+	@rm -rf $(GRADE_TRACE)/faults; found=0; \
+	for fault in tests/cases/supply_trace/*.awk; do \
+	  found=$$((found + 1)); name=$$(basename $$fault .awk); out=$(GRADE_TRACE)/faults/$$name; mkdir -p $$out; \
+	  file=$$(sed -n 's/^# file: //p' $$fault); expected=$$(sed -n 's/^# fails: //p' $$fault); \
+	  test -n "$$file" -a -n "$$expected" || { echo "$$fault: no '# file:' or '# fails:' line"; exit 1; }; \
+	  ln -s $(abspath $(GRADE_TRACE_IR))/VDD.*.csv $$out/; rm $$out/$$file; \
+	  awk -f $$fault $(GRADE_TRACE_IR)/$$file > $$out/$$file; \
+	  if cmp -s $$out/$$file $(GRADE_TRACE_IR)/$$file; then echo "$$fault: changes nothing"; exit 1; fi; \
+	  if $(call supply_trace,VDD,$$out) > $$out/run.log 2>&1; then \
+	    echo "$$fault: passed, '$$expected' expected to fail"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$expected" $$out/run.log > $$out/failed.log || { echo "$$fault: '$$expected' did not fail"; tail -20 $$out/run.log; exit 1; }; \
+	  sed "s|^|$$name: |" $$out/failed.log; \
+	done; \
+	test $$found -gt 0 || { echo "no bad input under tests/cases/supply_trace"; exit 1; }
 
 # the locked limits of the grade's configurations
 ci-grade-lock:
