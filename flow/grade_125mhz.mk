@@ -24,6 +24,7 @@ GRADE_PARTITION_RTL ?= $(addprefix $(GRADE)/,$(PARTITION_RTL))
 GRADE_TOP ?= $(GRADE)/meltwater
 GRADE_TOP_SHIFT_HOLD ?= $(GRADE_SOURCE)/flow/meltwater/shift_hold.tcl
 GRADE_TOP_ECO ?= $(GRADE_SOURCE)/flow/meltwater/eco.tcl
+GRADE_TOP_GRID ?= $(GRADE_SOURCE)/flow/meltwater/grid.tcl
 
 GRADE_VARS = PARTITION=$(GRADE_PARTITION) PARTITION_SDC=$(GRADE_CONSTRAINTS)/lane_partition_func.sdc \
   PARTITION_RTL="$(GRADE_PARTITION_RTL)" \
@@ -32,7 +33,7 @@ GRADE_VARS = PARTITION=$(GRADE_PARTITION) PARTITION_SDC=$(GRADE_CONSTRAINTS)/lan
   PARTITION_CTS_SCRIPT=$(GRADE_SOURCE)/flow/lane_partition/cts.tcl PARTITION_CTS_SCRIPT_EXTRA="$(addprefix $(GRADE_SOURCE)/flow/lane_partition/,sram_clock.tcl table_gate_clock.tcl)" \
   PARTITION_ECO_SCRIPT=$(GRADE_SOURCE)/flow/lane_partition/eco.tcl PARTITION_ECO_SCRIPT_EXTRA=$(SHARE_REPAIR) \
   TOP=$(GRADE_TOP) TOP_SDC=$(GRADE_CONSTRAINTS)/meltwater_func.sdc TOP_RTL="$(addprefix $(GRADE)/,$(TOP_RTL))" \
-  TOP_PARTITION_DIR=$(GRADE)/lane_partition TOP_GRID_SCRIPT=$(GRADE_SOURCE)/flow/meltwater/grid.tcl \
+  TOP_PARTITION_DIR=$(GRADE)/lane_partition TOP_GRID_SCRIPT=$(GRADE_TOP_GRID) \
   TOP_ECO_SCRIPT=$(GRADE_TOP_ECO) TOP_SHIFT_HOLD_SCRIPT=$(GRADE_TOP_SHIFT_HOLD) TOP_SHIFT_HOLD_CORNERS="slow fast" TOP_ECO_CORNERS="slow fast" \
   TOP_REPAIR_EXTRA="$(SHARE_REPAIR) $(GRADE_SOURCE)/flow/meltwater/scan_port_paths.tcl" \
   TIMING_LIB_DIR=$(RELEASE_LIB_DIR) \
