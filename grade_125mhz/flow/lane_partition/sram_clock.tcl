@@ -6,7 +6,15 @@
 # middle of its window of 0.6 to 0.8 ns (specification, Speed grade at
 # 125 MHz).
 set sram_lead 0.7
-set sram_branch_cell sg13g2_buf_8
+
+# A branch from the root's own tap runs about 1,000 um up the bus column, and
+# the estimate priced that wire 0.29 ns slower than the routed and extracted
+# one (banks 2 and 3 aimed at 0.72 ns of lead and got 0.96 ns), so those
+# trials take it off.
+set long_branch_excess 0.29
+set sram_branch_cells {sg13g2_buf_8 sg13g2_buf_16}
+set sram_lead_window {0.6 0.8}
+set sram_stage_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_2}
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set core_clock_nets {}
@@ -17,6 +25,25 @@ foreach inst [$block getInsts] {
 }
 
 proc pin_arrival {name} { get_property [get_pins $name] arrival_max_rise }
+
+# An early tap of its own beside the root, so that a long branch to a far
+# bank loads the root with one buffer's input and not with the wire. Tapped
+# on the root's own net, such a branch slowed every register by 0.16 ns.
+set root_net [lindex [lsort -real -index 0 [lmap net $core_clock_nets {
+  set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+  list [get_property [get_pins "[[$driver getInst] getName]/X"] arrival_max_rise] $net
+}]] 0 1]
+set root_driver [lindex [lmap iterm [$root_net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+set root_tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_root_tap]
+set root_tap_net [odb::dbNet_create $block sram_clock_root_tap]
+$root_tap_net setSigType CLOCK
+[$root_tap findITerm A] connect $root_net
+[$root_tap findITerm X] connect $root_tap_net
+$root_tap setLocation {*}[[$root_driver getInst] getLocation]
+$root_tap setPlacementStatus PLACED
+lappend core_clock_nets $root_tap_net
+set long_branch_nets [list $root_tap_net]
+estimate_parasitics -placement
 
 proc mean_register_arrival {prefix} {
   set sum 0.0
@@ -48,33 +75,85 @@ foreach bank $banks bank_clock_pins $sram_clock_pins {
   set branch_net [odb::dbNet_create $block "${prefix}sram_clock"]
   $branch_net setSigType CLOCK
   foreach iterm $bank_clock_pins { $iterm connect $branch_net }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_branch_cell] "${prefix}sram_clock_buffer"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_branch_cells 0]] "${prefix}sram_clock_buffer"]
   [$buffer findITerm X] connect $branch_net
   $buffer setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
   $buffer setPlacementStatus PLACED
 
   # try the tree's nets nearest the target in arrival that have room for one
-  # more load, and keep the best
+  # more load and arrive before the target, each with either branch buffer,
+  # and keep the best. Of the 24 nearest in estimated arrival, as first
+  # written, banks 2 and 3 found no tap within 0.6 ns of their registers.
   set candidates {}
   foreach net $core_clock_nets {
     if {[llength [$net getITerms]] > 8} continue
     set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
     set arrival [pin_arrival "[[$driver getInst] getName]/X"]
+    if {$net in $long_branch_nets} { set arrival [expr {$arrival - $long_branch_excess}] }
+    # the branch only adds delay, so a net that arrives after the target can't
+    # serve, and the root's own net serves through its tap
+    if {$arrival >= $target || $net eq $root_net} continue
     lappend candidates [list [expr {abs($arrival + 0.15 - $target)}] $net]
   }
   set best {}
-  foreach entry [lrange [lsort -real -index 0 $candidates] 0 23] {
+  foreach entry [lsort -real -index 0 $candidates] {
     set net [lindex $entry 1]
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set arrival [pin_arrival "$bank_name/A_CLK"]
-    set error [expr {abs($arrival - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $arrival] }
-    [$buffer findITerm A] disconnect
+    foreach cell $sram_branch_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set arrival [pin_arrival "$bank_name/A_CLK"]
+      if {$net in $long_branch_nets} { set arrival [expr {$arrival - $long_branch_excess}] }
+      set error [expr {abs($arrival - $target)}]
+      if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $arrival $cell] }
+      [$buffer findITerm A] disconnect
+    }
   }
-  lassign $best error net arrival
+  lassign $best error net arrival cell
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
   [$buffer findITerm A] connect $net
-  puts [format "%s: branch from %s, clock pins at %.3f ns, registers at %.3f ns, lead %.3f ns" \
-    $bank_name [$net getName] $arrival [expr {$target + $sram_lead}] [expr {$target + $sram_lead - $arrival}]]
+
+  # Where no tap brings the pins into the window, a delay cell beside the
+  # branch buffer lets an earlier tap serve: banks 2 and 3 lay 0.56 ns behind
+  # their registers from the nearest leaf and 0.95 ns from the root.
+  set lead [expr {$target + $sram_lead - $arrival}]
+  if {$lead < [lindex $sram_lead_window 0] || $lead > [lindex $sram_lead_window 1]} {
+    [$buffer findITerm A] disconnect
+    set stage_net [odb::dbNet_create $block "${prefix}sram_clock_stage"]
+    $stage_net setSigType CLOCK
+    [$buffer findITerm A] connect $stage_net
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_stage_cells 0]] "${prefix}sram_clock_stage"]
+    [$stage findITerm X] connect $stage_net
+    $stage setLocation {*}[$buffer getLocation]
+    $stage setPlacementStatus PLACED
+    set best {}
+    foreach entry [lsort -real -index 0 $candidates] {
+      set net [lindex $entry 1]
+      foreach stage_cell $sram_stage_cells {
+        $stage swapMaster [[ord::get_db] findMaster $stage_cell]
+        [$stage findITerm A] connect $net
+        estimate_parasitics -placement
+        set arrival [pin_arrival "$bank_name/A_CLK"]
+        if {$net in $long_branch_nets} { set arrival [expr {$arrival - $long_branch_excess}] }
+        set error [expr {abs($arrival - $target)}]
+        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $arrival $stage_cell] }
+        [$stage findITerm A] disconnect
+      }
+    }
+    lassign $best error net arrival stage_cell
+    $stage swapMaster [[ord::get_db] findMaster $stage_cell]
+    [$stage findITerm A] connect $net
+    set cell "$stage_cell and $cell"
+    # the next bank may share the stage, and the root one long wire less
+    lappend core_clock_nets $stage_net
+    if {$net in $long_branch_nets} { lappend long_branch_nets $stage_net }
+  }
+  puts [format "%s: branch from %s by %s, clock pins at %.3f ns, registers at %.3f ns, lead %.3f ns" \
+    $bank_name [$net getName] $cell $arrival [expr {$target + $sram_lead}] [expr {$target + $sram_lead - $arrival}]]
+}
+# the early tap goes if no branch took it
+if {[llength [$root_tap_net getITerms]] == 1} {
+  odb::dbInst_destroy $root_tap
+  odb::dbNet_destroy $root_tap_net
 }
 estimate_parasitics -placement
