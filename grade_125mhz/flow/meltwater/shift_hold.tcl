@@ -58,8 +58,8 @@ if {$::env(STAGE) eq "cts"} {
   # and the fast one with 0.88, and the grade's goal is +0.09 ns of hold.
   # The repair can't delay a kept capture and would stop there, so those
   # hold checks wait for a second round, in which only the net into each
-  # capture flop is free and the margin is smaller, to spare its setup in the
-  # functional mode. Sign-off read these captures 0.056 ns better than this
+  # capture flop is free, to spare its setup in the functional mode. Sign-off
+  # read these captures from 0.056 ns better to 0.022 ns worse than this
   # session did.
   source $::env(SHARE_REPAIR)
   set hold_margin [dict get {slow 0.40 fast 0.25} $corner]
@@ -70,7 +70,7 @@ if {$::env(STAGE) eq "cts"} {
   foreach capture $::scan_port_captures {
     unset_dont_touch [get_nets -of_objects $capture]
   }
-  repair_on_extracted_wires_with_share 0.0 0.05 $wire_share -skip_design
+  repair_on_extracted_wires_with_share 0.0 0.14 $wire_share -skip_design
 }
 report_worst_slack -min
 report_worst_slack -max
