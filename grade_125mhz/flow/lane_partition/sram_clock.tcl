@@ -35,7 +35,7 @@ set root_net [lindex [lsort -real -index 0 [lmap net $core_clock_nets {
 }]] 0 1]
 set root_driver [lindex [lmap iterm [$root_net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
 set root_tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_root_tap]
-set root_tap_net [odb::dbNet_create $block sram_clock_root_tap]
+set root_tap_net [odb::dbNet_create $block sram_clock_root_tap_out]
 $root_tap_net setSigType CLOCK
 [$root_tap findITerm A] connect $root_net
 [$root_tap findITerm X] connect $root_tap_net
@@ -119,7 +119,7 @@ foreach bank $banks bank_clock_pins $sram_clock_pins {
   set lead [expr {$target + $sram_lead - $arrival}]
   if {$lead < [lindex $sram_lead_window 0] || $lead > [lindex $sram_lead_window 1]} {
     [$buffer findITerm A] disconnect
-    set stage_net [odb::dbNet_create $block "${prefix}sram_clock_stage"]
+    set stage_net [odb::dbNet_create $block "${prefix}sram_clock_stage_out"]
     $stage_net setSigType CLOCK
     [$buffer findITerm A] connect $stage_net
     set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_stage_cells 0]] "${prefix}sram_clock_stage"]
