@@ -40,7 +40,9 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set boundary_setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -through $boundary] 0] slack]]
 set boundary_hold [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -through $boundary] 0] slack]]
-set failed [expr {$setup < 0.0 || $hold < 0.0}]
+# the grade's goal on setup (specification, Speed grade at 125 MHz)
+set setup_goal 0.10
+set failed [expr {$setup < $setup_goal || $hold < 0.0}]
 puts [format "%s %s: setup %.3f ns, hold %.3f ns, across the boundary setup %.3f ns, hold %.3f ns" \
   [expr {$failed ? "FAIL" : "PASS"}] $name $setup $hold $boundary_setup $boundary_hold]
 exit $failed
