@@ -1109,9 +1109,35 @@ its registers and would see the loop better than it is by the gate's lead. The
 grade's partition constraints therefore give every table gate's clock pin a
 clock latency of -0.45 ns, and its gated clock none (-1.0 ns for the single
 gate of release 1.1's RTL). The grade's clock-tree stage takes both off before
-it builds the tree, so that the tree builder balances the gates like any other
-sink, the constraints skip them once the tree is built, and sign-off never
-reads them.
+it builds the tree, the constraints skip them once the tree is built, and
+sign-off never reads them.
+
+Balanced by the tree builder like any other sink, each gate with its leaf
+buffer was a sink 0.45 ns deep that the rest of the tree waited for, and the
+tree grew a level. The gates therefore come off the tree before it is built,
+as the banks do. Afterwards each gated clock gets one leaf buffer, and the
+gates hang in groups of eight on buffers at each group's middle, under one
+branch buffer tapped from the tree where it brings them about 0.42 ns ahead
+of the registers' mean arrival. Their registers then land on the mean, and
+each gate captures its enable about 0.4 ns ahead of them.
+
+The SRAM branches are tapped the same way. The partition's tree has its root
+and then its leaves, with no level between them, and the early leaf that
+serves banks 0 and 1 has no room for more loads. Banks 2 and 3 are therefore
+fed from a tap of their own beside the root, which loads the root with one
+buffer's input and not with the 1,000 um branch, through a delay cell beside
+their branch buffers. The placement's estimate prices that branch 0.29 ns
+slower than the routed wire, which the tap's choice allows for
+(runs/grade_125mhz_sram_lead.rst).
+
+At the top, each repair stage on the routed database runs once per corner, in
+a session that loads that corner alone, reads the wires and then the
+constraints, so that every port budget counts from the register that
+sign-off picks at that corner. The paths from each functional input to its
+boundary-scan capture flop, and from the TAP to each output that it drives in
+EXTEST, are kept out of the hold repairs, and the core loads that share their
+nets get a buffer of their own before routing, so that their hold delay goes
+on their own branch (runs/grade_125mhz_top.rst).
 
 The grade's floorplan keeps the bank router in a strip along the west edge of
 the bus column, beside all four banks, where release 1.1's placer put it
@@ -1129,8 +1155,17 @@ peak from 33.4% to about 35.5% of the DC limit. The top grid of the grade is
 therefore redesigned at the cause that a trace of the drop by layer, strap and
 via array finds, with the taps where section Power grid and IR drop puts them.
 
-Grade grid: the trace of the top's drop, the change to the grid that it leads
-to and the figures before and after are recorded in runs/grade_125mhz_grid.rst.
+The grade's top grid is release 1.1's with one addition: a TopMetal1 bridge
+beside the VDD strap of each of the three channels (4 um wide) and of each
+side margin (2 um wide), from the strip's top VDD TopMetal2 strap at
+y = 168.78 um to the first VDD strap above the partitions' bottom edge at
+y = 208.78 um, with a six-row TopVia2 array at each end. Sign-off's solver
+joins the strip's part of every long TopMetal1 strap to the part above only at
+the strap's midpoint, 568 um up, and only VSS has a TopMetal2 strap across the
+partitions' bottom edge, so without the bridges the strip's VDD was fed over
+those midpoints and dropped 1.002% at 225.6 mW. The taps and every other strap
+are as in release 1.1. The trace, the change and the figures before and after
+are recorded in runs/grade_125mhz_grid.rst.
 The grid must hold VDD and VSS each within the top's 0.96% share over the
 grade's peak window at 8.0 ns, which is the top's 1.2% of the 2% limit at
 1.25 times peak, as in section Power grid and IR drop, and every strap, rail
@@ -1149,8 +1184,8 @@ landing within 18 cycles.
 project check on it: the SRAM clock lead against the window above, flat timing,
 current density, the power window, the IR and current maps, scan shift and
 four-state reset with their bad inputs, and ``make grade-handoff``. Its records
-are runs/grade_125mhz_carry_loop.rst, runs/grade_125mhz_sram_lead.rst and
-runs/grade_125mhz_grid.rst.
+are runs/grade_125mhz_carry_loop.rst, runs/grade_125mhz_sram_lead.rst,
+runs/grade_125mhz_top.rst and runs/grade_125mhz_grid.rst.
 
 
 Estimates and their measurements

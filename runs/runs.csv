@@ -79,3 +79,18 @@ partition-whole-lu,15521,whole sign-off of the library update (SIGNOFF PASS),0.3
 top-whole-lu,5259,whole sign-off of the library update (SIGNOFF PASS),0.282 (sign-off),0.00,,,0.109,0,0,135694,library_update_eco.rst
 strict-antenna-top-3,5259,stricter antenna deck on release 1.1's top GDS (one-off),,,,,,,0 (16 min),,strict_antenna.rst
 release-1.1,64466,clean make signoff of 4ab6a15 with --release (16 of 16 steps; SIGNOFF PASS at both library update configurations),0.352 partition / 0.282 top (sign-off),0.00,,,0.110 / 0.109,0,0,,README.md (Release 1.1)
+grade-part-place-1,15521,placement of release 1.1's RTL at 8.0 ns with the table gate's lead modelled at 1.0 ns,-1.517 (table enable -1.303),,,,,,,,grade_125mhz_carry_loop.rst
+grade-part-place-2,15595,placement with the 40 split table gates modelled at 0.45 ns,+0.068 (table enable),,,,,,,,grade_125mhz_carry_loop.rst
+grade-part-signoff-1,15595,partition sign-off (slack) with the tree builder balancing the 40 gates and the release's ECO settings,0.072 (sign-off),,,,0.057,,,,grade_125mhz_carry_loop.rst
+grade-part-signoff-2,15595,partition sign-off (slack) with the tree builder balancing the gates and the grade's ECO settings,0.342 (sign-off),,,,0.123,,,,grade_125mhz_carry_loop.rst
+grade-part-signoff-3,15595,partition sign-off (slack) with the gates on their own branch (26a71e9),0.267 (sign-off),,,,0.133,,,,grade_125mhz_carry_loop.rst
+grade-part-signoff-4,15595,partition sign-off (slack) with the table in a packed array (ccc02fe); SRAM leads of banks 2 and 3 at 0.586 and 0.589 ns,0.279 (sign-off),,,,0.120,,,,grade_125mhz_sram_lead.rst
+grade-part-signoff-5,15595,partition sign-off (slack) with banks 2 and 3 on the root's own tap (3352541); SRAM leads 0.698 to 0.744 ns,0.143 (sign-off),,,,0.110,,,,grade_125mhz_sram_lead.rst
+grade-top-signoff-1,5273,top sign-off (slack) with release 1.1's ECO and scan-shift stages (26a71e9),-0.442 (sign-off),,,,0.023,,,,grade_125mhz_top.rst
+grade-top-signoff-2,5273,top sign-off (slack) with the scan-shift repair on the fast corner alone (not committed),-0.439 (sign-off; -0.777 scan-shift outputs),,,,0.024,,,,grade_125mhz_top.rst
+grade-top-signoff-3,5273,top sign-off (slack) with both stages one corner a session and the boundary-scan port paths kept (c1a7092),0.256 (sign-off),,,,0.108,,,,grade_125mhz_top.rst
+grade-top-signoff-4,5273,top sign-off (slack) on the partition with its new SRAM branches (3352541),0.127 (sign-off),,,,0.084,,,,grade_125mhz_top.rst
+grade-top-signoff-5,5273,top sign-off (slack) with the captures held at 0.14 ns (e0e6657),0.127 (sign-off),,,,0.112,,,,grade_125mhz_top.rst
+grade-grid-release,5273,power grid: release 1.1's grid on the grade's top (sign-off power and IR; VDD 1.002% FAIL; VSS 0.726% at 225.6 mW),,,,,,,,,grade_125mhz_grid.rst
+grade-grid-bridges,5273,power grid: VDD bridges over the strip's top edge (sign-off power and IR; VDD 0.722%; VSS 0.726% at 225.6 mW; worst density 42.6%),,,,,,,unchecked (DRC run unfinished),,grade_125mhz_grid.rst
+grade-flat-1,67653,flat timing of the grade (161023e),0.052 (func slow; goal 0.10),,,,0.141,,,,grade_125mhz_sram_lead.rst
