@@ -44,6 +44,42 @@ chip's top owner:
   0.913% (0.909%). The sections below give release 1.0's figures, and
   this list the ones that release 1.1 changed by more than 1%.
 
+Speed grade at 125 MHz
+----------------------
+
+The 125 MHz grade runs ``core_clk`` at 8.0 ns and is a layout of its own,
+built from synthesis on release 1.1's floorplan (``make grade``, folders under
+``build/grade_125mhz/``, specification section Speed grade at 125 MHz). For
+the chip's top owner:
+
+* Pins, pin order, outlines, macro places, supply taps, ``fabric_clk``,
+  ``tck``, the port budgets and the cell Liberty revision 0.1.4 are those of
+  release 1.1. The function is the same; the only RTL difference is the
+  parser's table clock gate, split into 40 gates
+  (``grade_125mhz/rtl/table_gates.patch``), which is invisible at the ports.
+* Every cell placement, route and clock tree is new, so no release 1.1 view
+  may be reused for the grade: take the views, SDC, SPEF and maps of
+  ``make grade-handoff``, whose ``MANIFEST.txt`` names the grade, the commit
+  and the Liberty revision.
+* The top's grid adds a TopMetal1 bridge beside the VDD strap of each channel
+  and side margin, between the strip's top VDD TopMetal2 strap (y = 168.78
+  um) and the next one above (y = 208.78 um). The taps are unchanged.
+* The partition's mean register clock latency from its ``core_clk`` pin is
+  1.600 ns at the slow corner (release 1.1: 1.362 ns), from the grade's
+  final stage (``final/clock_latency.txt``). The top's tree is balanced to
+  it.
+* The top's mean clock arrivals at the slow, typical and fast corners are
+  ``core_clk`` 3.111, 1.987 and 1.327 ns, ``fabric_clk`` 2.867, 1.787 and
+  1.208 ns, and ``tck`` 2.829, 1.811 and 1.241 ns in ``func`` and 2.999,
+  1.912 and 1.291 ns in ``shift`` (figures ``clock_arrival_*`` of the
+  grade's sign-off of the top's timing, commit e0e6657).
+* The top's repairs added about 2,100 buffers and 1,600 hold buffers to its
+  strip, which raise its own power over release 1.1's. The power over the
+  grade's peak window, its IR drop and the current density are in the
+  README's Release 1.2 section, from the grade's whole sign-off.
+* The grade is not signed off while its flat timing reads +0.052 ns of setup
+  against the grade's +0.10 ns goal (``signoff/pending``).
+
 Every figure below names the build step, ``make`` target or run that gave
 it. Sign-off figures come from each level's latest whole sign-off run, named
 by its report (``build/signoff/<level>/report.json``) and the time at which
