@@ -27,6 +27,34 @@ lane_partition,setup_slack_ns,0.216595
 lane_partition,synth_cells,15521
 lane_partition,timed_endpoints,12160
 lane_partition,wire_length_um,1.4207e+06
+lane_partition_125mhz,bench_bist_ns,69917
+lane_partition_125mhz,bench_conflict_free_hits_per_kcycle,11596
+lane_partition_125mhz,bench_dense_back_to_back_landing_cycles,52
+lane_partition_125mhz,bench_full_rate_words_per_kcycle,1000
+lane_partition_125mhz,bench_hits_per_kcycle,15917
+lane_partition_125mhz,bench_landing_conflict_free_cycles,16
+lane_partition_125mhz,bench_landing_dense_cycles,16
+lane_partition_125mhz,bench_landing_every_hit_conflicted_worst_cycles,17
+lane_partition_125mhz,bench_landing_every_hit_worst_cycles,16
+lane_partition_125mhz,bench_landing_workload_cycles,16
+lane_partition_125mhz,bench_peak_from_ns,24628
+lane_partition_125mhz,bench_peak_to_ns,35172
+lane_partition_125mhz,bench_pitch2_hits_per_kcycle,8000
+lane_partition_125mhz,bench_pitch4_hits_per_kcycle,4000
+lane_partition_125mhz,bench_random_hits_per_kcycle,11400
+lane_partition_125mhz,cell_area_um2,306612
+lane_partition_125mhz,core_area_um2,1.17029e+06
+lane_partition_125mhz,die_area_um2,1.19652e+06
+lane_partition_125mhz,excepted_endpoints,574
+lane_partition_125mhz,exceptions,7
+lane_partition_125mhz,hold_slack_ns,0.1095
+lane_partition_125mhz,max_delays_ns,20
+lane_partition_125mhz,period_ns,8
+lane_partition_125mhz,power_mw,54.7682
+lane_partition_125mhz,setup_slack_ns,0.366297
+lane_partition_125mhz,synth_cells,15595
+lane_partition_125mhz,timed_endpoints,12277
+lane_partition_125mhz,wire_length_um,1.49267e+06
 lane_partition_library_update,bench_bist_ns,74371
 lane_partition_library_update,bench_conflict_free_hits_per_kcycle,11596
 lane_partition_library_update,bench_dense_back_to_back_landing_cycles,52
@@ -83,6 +111,34 @@ meltwater,setup_slack_ns,0.297314
 meltwater,synth_cells,5259
 meltwater,timed_endpoints,7268
 meltwater,wire_length_um,1.22705e+06
+meltwater_125mhz,bench_bist_ns,69917
+meltwater_125mhz,bench_conflict_free_hits_per_kcycle,11596
+meltwater_125mhz,bench_dense_back_to_back_landing_cycles,52
+meltwater_125mhz,bench_full_rate_words_per_kcycle,1000
+meltwater_125mhz,bench_hits_per_kcycle,15917
+meltwater_125mhz,bench_landing_conflict_free_cycles,16
+meltwater_125mhz,bench_landing_dense_cycles,16
+meltwater_125mhz,bench_landing_every_hit_conflicted_worst_cycles,17
+meltwater_125mhz,bench_landing_every_hit_worst_cycles,16
+meltwater_125mhz,bench_landing_workload_cycles,16
+meltwater_125mhz,bench_peak_from_ns,24628
+meltwater_125mhz,bench_peak_to_ns,35172
+meltwater_125mhz,bench_pitch2_hits_per_kcycle,8000
+meltwater_125mhz,bench_pitch4_hits_per_kcycle,4000
+meltwater_125mhz,bench_random_hits_per_kcycle,11400
+meltwater_125mhz,cell_area_um2,188716
+meltwater_125mhz,core_area_um2,659269
+meltwater_125mhz,die_area_um2,5.77067e+06
+meltwater_125mhz,excepted_endpoints,3530
+meltwater_125mhz,exceptions,20
+meltwater_125mhz,hold_slack_ns,0.111652
+meltwater_125mhz,max_delays_ns,46.65
+meltwater_125mhz,period_ns,8
+meltwater_125mhz,power_mw,226.433
+meltwater_125mhz,setup_slack_ns,0.126557
+meltwater_125mhz,synth_cells,5255
+meltwater_125mhz,timed_endpoints,7270
+meltwater_125mhz,wire_length_um,1.26776e+06
 meltwater_library_update,bench_bist_ns,74371
 meltwater_library_update,bench_conflict_free_hits_per_kcycle,11596
 meltwater_library_update,bench_dense_back_to_back_landing_cycles,52
