@@ -77,8 +77,9 @@ the chip's top owner:
   strip, which raise its own power over release 1.1's. The power over the
   grade's peak window, its IR drop and the current density are in the
   README's Release 1.2 section, from the grade's whole sign-off.
-* The grade is not signed off while its flat timing reads +0.052 ns of setup
-  against the grade's +0.10 ns goal (``signoff/pending``).
+* The grade is not signed off while the SRAM clock lead of banks 2 and 3
+  (0.314 ns) lies under its window of 0.6 to 0.8 ns (``signoff/pending``).
+  Sign-off passes their read paths and hold with that lead.
 
 Every figure below names the build step, ``make`` target or run that gave
 it. Sign-off figures come from each level's latest whole sign-off run, named

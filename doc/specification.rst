@@ -1126,9 +1126,10 @@ and then its leaves, with no level between them, and the early leaf that
 serves banks 0 and 1 has no room for more loads. Banks 2 and 3 are therefore
 fed from a tap of their own beside the root, which loads the root with one
 buffer's input and not with the 1,000 um branch, through a delay cell beside
-their branch buffers. The placement's estimate prices that branch 0.29 ns
-slower than the routed wire, which the tap's choice allows for
-(runs/grade_125mhz_sram_lead.rst).
+their branch buffers. The stage as built also takes 0.29 ns off the
+estimate of that wire, a figure that came from a check on which the branch
+was not extracted; the estimate was right, and banks 2 and 3 lead by 0.31 ns
+instead of about 0.7 ns (runs/grade_125mhz_sram_lead.rst).
 
 At the top, each repair stage on the routed database runs once per corner, in
 a session that loads that corner alone, reads the wires and then the

@@ -69,15 +69,15 @@ ahead of the registers' mean arrival:
      - +0.068 ns
      - not kept
      - +0.072 ns, then +0.342 ns worst path elsewhere
-   * - 40 gates on their own branch (commit 3352541)
+   * - 40 gates on their own branch (commit d978428's layout)
      - +0.185 ns
      - +0.822 ns
-     - +0.286 ns on the enable, partition worst +0.143 ns elsewhere
+     - +0.366 ns, the partition's worst path
 
-The last row's sign-off figure for the enable comes from a timing script on
-the final layout with the flow's slow-corner SPEF (the partition's sign-off
-lists only its worst paths). The figures of the middle row were read on
-earlier states of the flow and were not kept as files.
+The last row's sign-off figure is the whole sign-off's worst setup path,
+``u_parser.start[20]`` to ``u_parser.g_window[24].u_table_gate.u_cell/GATE``.
+The figures of the middle row were read on earlier states of the flow and
+were not kept as files.
 
 Sign-off of the partition
 -------------------------
@@ -100,14 +100,14 @@ Sign-off of the partition
      - +0.279
      - +0.120
      - 1.42 to 1.53
-   * - 3352541
-     - banks 2 and 3 on their own clock branch (runs/grade_125mhz_sram_lead.rst)
-     - +0.143
+   * - d978428
+     - banks 2 and 3 on their own clock branch (runs/grade_125mhz_sram_lead.rst),
+       whole sign-off, SIGNOFF PASS
+     - +0.366
      - +0.110
      - 1.42 to 1.53
 
-The enable is no longer the partition's worst path. The loop is still one
-cycle, the gates keep their scan enable, and the grade adds no timing
+The enable is again the partition's worst path, at +0.366 ns of the
++0.10 ns goal. The loop is still one cycle, the gates keep their scan enable, and the grade adds no timing
 exception. The packed array changed the netlist's register names and the
-placer's result, which raised the tree by 0.15 ns; its worst paths moved to
-the banks.
+placer's result, which raised the tree by 0.15 ns.

@@ -53,54 +53,71 @@ Trials
    * - a tap of their own beside the root (``sram_clock_root_tap``), a
        delay cell beside the branch buffer
      - 0.72, 0.65
-     - 0.961, 0.966
-     - over the window: the estimate priced the 1,000 um wire 0.29 ns
-       slower than the extracted one
-   * - the same, with 0.29 ns taken off that wire's estimate
+     - 0.961, 0.966 (not valid, see below)
+     - read as over the window
+   * - the same, with 0.29 ns taken off that wire's estimate (commit 3352541)
      - 0.77, 0.65
-     - 0.698, 0.699
-     - in the window, tree latency unchanged (registers' mean 1.625 ns)
+     - 0.698, 0.699 (not valid, see below)
+     - read as in the window
+   * - the same, with the branch's nets named apart from their cells
+     - 0.77, 0.65
+     - 0.314, 0.315
+     - under the window
 
-The last row is commit 3352541. Bank 2's branch is the root's tap, a
-``sg13g2_dlygate4sd2_1`` and a ``sg13g2_buf_16`` beside the bank, and bank 3
-hangs on the delay cell's output through its own ``sg13g2_buf_8``.
+In the third and fourth rows the new nets were named like the cells that
+drive them (``sram_clock_root_tap``, ``u_bank2.sram_clock_stage``). The
+router's extraction, and sign-off's, then left both nets without parasitics
+(sign-off's parasitics check named them), so the check read the branch with
+no wire at all, 0.29 ns early. The 0.29 ns taken off the estimate came from
+that reading and is wrong: with the nets named apart
+(``sram_clock_root_tap_out``, ``sram_clock_stage_out``) the estimate of the
+third row was right, and the fourth row's choice, a ``sg13g2_dlygate4sd2_1``
+stage, clocks banks 2 and 3 0.29 ns later than aimed.
 
 Result
 ------
+
+The layout signed off has the fifth row's branch:
 
 .. code-block:: text
 
    PASS u_bank0.u_ram.u_macro/A_CLK: pin 0.875 ns, 131 registers at 1.618 ns, lead 0.744 ns
    PASS u_bank1.u_ram.u_macro/A_CLK: pin 0.872 ns, 131 registers at 1.598 ns, lead 0.726 ns
-   PASS u_bank2.u_ram.u_macro/A_CLK: pin 0.898 ns, 131 registers at 1.596 ns, lead 0.698 ns
-   PASS u_bank3.u_ram.u_macro/A_CLK: pin 0.900 ns, 131 registers at 1.599 ns, lead 0.699 ns
-   corner slow, lead bounds 0.6 0.8: PASS
-   corner typ, lead bounds positive: PASS
-   corner fast, lead bounds positive: PASS
+   FAIL u_bank2.u_ram.u_macro/A_CLK: pin 1.282 ns, 131 registers at 1.596 ns, lead 0.314 ns
+   FAIL u_bank3.u_ram.u_macro/A_CLK: pin 1.284 ns, 131 registers at 1.599 ns, lead 0.315 ns
 
-The leads are 0.46 to 0.48 ns at the typical corner and 0.30 to 0.35 ns at
-the fast one.
+The check fails, and the item stands in ``signoff/pending``. The partition's
+whole sign-off passes with these leads (setup +0.366 ns, worst at a table
+gate's enable, hold +0.110 ns), so the banks' read paths and the hold into
+their inputs are met, with more hold delay on banks 2 and 3 than the window
+was derived to allow.
 
 .. list-table:: Before and after, partition sign-off (slow for setup, fast for hold)
    :header-rows: 1
 
    * - Figure
      - Nearest leaf (ccc02fe)
-     - Root's tap (3352541)
+     - Root's tap (commit d978428's layout)
    * - leads of banks 2 and 3, slow
      - 0.586, 0.589 ns
-     - 0.698, 0.699 ns
+     - 0.314, 0.315 ns
    * - worst setup
      - +0.279 ns
-     - +0.143 ns, bank 2's read-modify-write into ``B_DIN[31]``
+     - +0.366 ns (whole run)
    * - worst hold
      - +0.120 ns
-     - +0.110 ns
+     - +0.110 ns (whole run)
 
-The larger lead costs banks 2 and 3 their read-modify-write margin: the write
-port is clocked 0.11 ns earlier, and the path into ``B_DIN[31]`` of bank 2
-carries two ``sg13g2_dlygate4sd3_1`` from the hold repair (1.25 ns at the
-slow corner). Why the repair needed that much there was not examined. Bank
-2's loop is the partition's worst path, at +0.143 ns of the +0.10 ns goal. The 0.29 ns correction is a figure of this layout and wire; a
-change to the floorplan or the tree must measure it again, and the check
-above is what catches a miss.
+The partition's quick sign-off of commit 3352541 read +0.143 ns of setup on
+bank 2's read-modify-write into ``B_DIN[31]``, on the same unextracted
+branch, and is not a figure of the layout.
+
+Not done
+--------
+
+The next attempt drops the 0.29 ns correction and chooses the stage and the
+branch buffer together: by the estimate, the ``sg13g2_dlygate4sd2_1`` stage
+gives about 0.82 ns of lead, the ``sg13g2_dlygate4sd3_1`` about 0.49 ns, and
+a smaller branch buffer after the first should come within the window. It
+needs a rebuild of both levels and both whole sign-offs, which did not fit
+before the release run.

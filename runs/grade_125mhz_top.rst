@@ -75,8 +75,8 @@ Attempts
      - +0.108
      - readout_ready's capture
    * - 3352541
-     - the partition's new SRAM clock branches (its clock latency and views
-       changed)
+     - the partition's new SRAM clock branches (its views changed; renaming
+       the branch nets later left them the same)
      - +0.127
      - +0.084
      - hold at a lane's capture in scan shift, 0.022 ns under the repair's

@@ -85,7 +85,8 @@ grade-part-signoff-1,15595,partition sign-off (slack) with the tree builder bala
 grade-part-signoff-2,15595,partition sign-off (slack) with the tree builder balancing the gates and the grade's ECO settings,0.342 (sign-off),,,,0.123,,,,grade_125mhz_carry_loop.rst
 grade-part-signoff-3,15595,partition sign-off (slack) with the gates on their own branch (26a71e9),0.267 (sign-off),,,,0.133,,,,grade_125mhz_carry_loop.rst
 grade-part-signoff-4,15595,partition sign-off (slack) with the table in a packed array (ccc02fe); SRAM leads of banks 2 and 3 at 0.586 and 0.589 ns,0.279 (sign-off),,,,0.120,,,,grade_125mhz_sram_lead.rst
-grade-part-signoff-5,15595,partition sign-off (slack) with banks 2 and 3 on the root's own tap (3352541); SRAM leads 0.698 to 0.744 ns,0.143 (sign-off),,,,0.110,,,,grade_125mhz_sram_lead.rst
+grade-part-signoff-5,15595,partition sign-off (slack) with banks 2 and 3 on the root's own tap (3352541); their branch nets unextracted (a cell and a net of one name); not a figure of the layout,0.143 (sign-off),,,,0.110,,,,grade_125mhz_sram_lead.rst
+grade-part-whole,15595,whole sign-off of the grade's partition with the branch nets renamed (d978428; SIGNOFF PASS; SRAM leads of banks 2 and 3 0.314 and 0.315 ns),0.366 (sign-off),0.00,,,0.110,0,0,306610,grade_125mhz_sram_lead.rst
 grade-top-signoff-1,5273,top sign-off (slack) with release 1.1's ECO and scan-shift stages (26a71e9),-0.442 (sign-off),,,,0.023,,,,grade_125mhz_top.rst
 grade-top-signoff-2,5273,top sign-off (slack) with the scan-shift repair on the fast corner alone (not committed),-0.439 (sign-off; -0.777 scan-shift outputs),,,,0.024,,,,grade_125mhz_top.rst
 grade-top-signoff-3,5273,top sign-off (slack) with both stages one corner a session and the boundary-scan port paths kept (c1a7092),0.256 (sign-off),,,,0.108,,,,grade_125mhz_top.rst
