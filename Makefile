@@ -283,10 +283,14 @@ reset-x: $(SIM_NETLISTS)
 
 # each bad input (a sed script on NETLIST, for the level its '# level:' line
 # names) must make the check fail with the message of its '# fails:' line
+# a bad input that names a build applies to that build's netlist alone
+SIM_BUILD ?= release
 scan-shift-faults reset-x-faults: $(SIM_NETLISTS)
 	@check=$(patsubst %-faults,%,$@); cases=tests/cases/$$(echo $$check | tr - _); found=0; \
 	for fault in $$cases/*.sed; do \
-	  grep -q "^# level: $(LEVEL)$$" $$fault || continue; found=$$((found + 1)); \
+	  grep -q "^# level: $(LEVEL)$$" $$fault || continue; \
+	  build=$$(sed -n 's/^# build: //p' $$fault); test -z "$$build" -o "$$build" = "$(SIM_BUILD)" || continue; \
+	  found=$$((found + 1)); \
 	  name=$$(basename $$fault .sed); out=$(SIM_DIR)/faults/$$name; mkdir -p $$out; \
 	  expected=$$(sed -n 's/^# fails: //p' $$fault); \
 	  sed -f $$fault $(NETLIST) > $$out/netlist.v; \

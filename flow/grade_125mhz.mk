@@ -48,7 +48,7 @@ GRADE_VARS = PARTITION=$(GRADE_PARTITION) PARTITION_SDC=$(GRADE_CONSTRAINTS)/lan
   SRAM_LEAD_DIR=$(GRADE)/sram_clock_lead SRAM_LEAD_slow="$(GRADE_SRAM_LEAD_SLOW)" \
   HANDOFF=$(GRADE)/handoff MAPS=$(GRADE)/handoff MAPS_FAULTS=$(GRADE)/maps_faults HANDOFF_CHECK=$(GRADE)/handoff_sdc \
   HANDOFF_ORIGIN="$(GRADE_NAME): built from synthesis at 8.0 ns on release 1.1's floorplan, RTL patches $(notdir $(GRADE_PATCHES))" \
-  SIM_ROOT=$(GRADE)/sims
+  SIM_ROOT=$(GRADE)/sims SIM_BUILD=grade_125mhz
 
 .PHONY: grade-rtl grade grade-stages grade-build grade-signoff grade-handoff ci-grade-lock grade-supply-trace \
   grade-supply-trace-faults

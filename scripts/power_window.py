@@ -14,10 +14,11 @@ CONFIGURATIONS = {}
 def configuration(level, run, out, partition_mw):
     source = CONFIGURATIONS.get(level, f"signoff/{level}.toml")
     text = pathlib.Path(source).read_text()
-    pattern = re.compile(r'^workload = "test=[a-z_]+"$', re.M)
+    # a speed grade's runs carry their period after the test's name
+    pattern = re.compile(r'^workload = "test=[a-z_]+((?:,[a-z_]+=[0-9.]+)*)"$', re.M)
     if len(pattern.findall(text)) != 1:
         sys.exit(f"FAIL {source}: no single [power] workload line to replace")
-    text = pattern.sub(f'workload = "test={run}"', text)
+    text = pattern.sub(lambda match: f'workload = "test={run}{match.group(1)}"', text)
     if partition_mw is not None:
         text = text.replace("[power]\n", f"[power]\nmacro_mw.lane_partition = {partition_mw}\n", 1)
     path = out / f"{level}_{run}.toml"

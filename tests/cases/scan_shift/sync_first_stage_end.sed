@@ -1,4 +1,5 @@
 # level: lane_partition
+# build: release
 # fails: chain 0 end
 # chain 0's last flop renamed as a synchronizer's first stage (the check goes
 # by name); if the stitch moves the chain's tail this changes nothing, and the
