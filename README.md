@@ -20,7 +20,9 @@ faces the hub. Drawn from release 1.0's GDS by `make top-picture`; release
 1.1's ECO adds a few hundred small cells, which do not show at this scale
 (runs/library_update_eco.rst shows where they are).*
 
-**Status: signed off, release 1.1.** Release 1.1 is release 1.0's layout
+**Status: signed off, release 1.1.** A 125 MHz speed grade is built and
+passes its whole sign-off at both levels, but is not signed off (section
+Release 1.2). Release 1.1 is release 1.0's layout
 timed with the kit's cell Liberty 0.1.4 and repaired by an ECO on each
 level's final database. A clean `make signoff` of commit `4ab6a15` (tag
 `v1.1`) passed all 16 of its steps, with `SIGNOFF PASS` at
@@ -95,11 +97,23 @@ power window's four power runs take about 40.
 `make signoff SIGNOFF_RUN_FLAGS=--release` applies the release bars to both
 whole runs.
 
+    make grade
+    make grade-signoff
+
+build the 125 MHz speed grade from synthesis in `build/grade_125mhz/` (its
+RTL patch applied to a copy of `rtl/`), and run its whole sign-off of
+`lane_partition_125mhz` and `meltwater_125mhz` with the same project checks,
+the trace of the top's supply drop (`make grade-supply-trace`) and the
+grade's hand-off (`make grade-handoff`). `make grade-stages STAGES="..."`
+runs any stage of the flow on the grade. `make signoff` keeps rebuilding and
+signing off release 1.1, and continuous integration checks the lock of the
+grade's configurations too.
+
 The build needs the installed tools named in `tools/README.rst`, the IHP
 SG13G2 process kit at `$PDK_ROOT`, OpenROAD and OpenSTA for pictures and the
 project's timing scripts, KLayout for the GDS, and the `signoff` command, which
-is the project's sign-off. Only `SIGNOFF PASS` is signed off. Open items would
-stand in `signoff/pending`, which is empty.
+is the project's sign-off. Only `SIGNOFF PASS` is signed off. Open items
+stand in `signoff/pending`, which holds two, of the 125 MHz grade.
 
 ## Hand-off views
 
@@ -139,9 +153,10 @@ or older than the final layout, or if the maps were drawn on another layout.
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing and final scripts of each level, the corner parasitics, the ECO's make rules and the hand-off |
 | `eco/` | the library update's ECO of each level, on release 1.0's final database |
+| `grade_125mhz/`, `constraints/grade_125mhz/` | the 125 MHz grade's RTL patch, its own flow stages and flat-timing script, and its constraints |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks: utilization and floorplan, scan chains, SRAM clock lead, flat timing, current density, power window, the corner parasitics against sign-off's, the hand-off SDC against the committed constraints, each level's timing with another Liberty revision (`make library-update`), the pictures of an ECO's changes (`make eco-pictures`) |
-| `signoff/` | sign-off configurations (release 1.0's `<level>.toml`, release 1.1's `<level>_library_update.toml`), locked limits and open items |
+| `scripts/` | the project's own checks: utilization and floorplan, scan chains, SRAM clock lead, flat timing, current density, power window, the corner parasitics against sign-off's, the hand-off SDC against the committed constraints, each level's timing with another Liberty revision (`make library-update`), the pictures of an ECO's changes (`make eco-pictures`), the trace of a supply's drop by layer, strap and via array (`make grade-supply-trace`) |
+| `signoff/` | sign-off configurations (release 1.0's `<level>.toml`, release 1.1's `<level>_library_update.toml`, the 125 MHz grade's `<level>_125mhz.toml`), locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the runs table, the sign-off figures and the record of each run that decided something |
 
@@ -156,6 +171,57 @@ Changes since the freeze:
 | Change | Reason |
 |---|---|
 | The TAP gains a 290-cell boundary-scan register, EXTEST and SAMPLE/PRELOAD, and `tdo_en` (top only) | without them it was not an IEEE 1149.1 TAP (Design review, row F3) |
+
+## Release 1.2: the 125 MHz speed grade (not signed off)
+
+The grade runs `core_clk` at 8.0 ns and is a new layout of both levels from
+synthesis on release 1.1's floorplan (specification, section Speed grade at
+125 MHz; integration notes, section Speed grade at 125 MHz). Its whole
+sign-off passes at both levels, but it is **not signed off**: the SRAM clock
+lead of banks 2 and 3 in the partition (0.314 and 0.315 ns) lies under the
+grade's window of 0.6 to 0.8 ns, and stands in `signoff/pending`
+(runs/grade_125mhz_sram_lead.rst). The release run with the release bars
+(`make grade-signoff SIGNOFF_RUN_FLAGS=--release`) has not been made yet, and
+no `v1.2` tag exists. Release 1.1 stays the signed-off design, and `make
+signoff` rebuilt it on commit `b2baa7f` to its final DEF sha256 `098e9133`
+and `c9c8f12e`.
+
+Every figure below comes from the whole runs of commit `d978428`'s layout
+(`signoff run signoff/<level>_125mhz.toml --record`, written to
+`runs/signoff.csv`) or from the project's checks on the same build.
+
+| Target | Limit or goal | `lane_partition` | `meltwater` | Run |
+|---|---|---|---|---|
+| Setup slack, slow corner, 5% OCV | goal +0.10 ns | +0.366 ns (table gate enable) | +0.127 ns (readout_ready's boundary-scan capture) | sign-off slack, goals |
+| Hold slack, every corner | goal +0.09 ns | +0.110 ns | +0.112 ns (shift, fast) | sign-off slack, goals |
+| Flat timing | goal +0.10 ns setup, positive hold | | setup +0.219 ns func, +0.200 ns shift; hold +0.141 ns | `make flat-timing` |
+| SRAM clock lead, slow | 0.6 to 0.8 ns | banks 0 and 1: 0.744, 0.726 ns; banks 2 and 3: 0.314, 0.315 ns (**miss**) | | `make sram-clock-lead` |
+| Static IR drop at 1.0 x peak | 0.64% partition, 0.96% top | 0.044% | VDD 0.724%, VSS 0.729% (release 1.1's grid: 1.002%) | sign-off ir, runs/grade_125mhz_grid.rst |
+| Strap and via current density at 1.25 x peak | under 70% of the DC limit | 24.7% | 41.6% | `make current-density` |
+| Power over the peak window, at 8.0 ns | | 54.8 mW | 226.4 mW (release 1.1: 208.8 mW) | sign-off power |
+| DRC (all 862 rules), LVS, antennas, routing | no marker | clean | clean | sign-off |
+| March B, TAP, boundary scan on the final netlist | pass | pass | pass | sign-off gatesim |
+| Scan shift through every chain; no control output unknown after reset | pass, each bad netlist failing | 4 chains; 9 outputs known | 18 chains; 11 outputs known | `make scan-shift`, `make reset-x` |
+| Throughput, hit landing | 15,500 hits per 1,000 cycles; 18 cycles | | 15,917; 16 at worst | bench at `+period_ns=8.0` |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30, 20 of 20 | 100%; 29 of 30, 17 of 20 | sign-off coverage, mutants |
+| Cells | 32,000 and 24,000 planned | 15,595 synthesized | 5,255 of its own synthesized | sign-off size |
+
+The whole runs' verdict lines:
+
+    SIGNOFF PASS lane_partition_125mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS meltwater_125mhz: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The project's checks above were run one at a time on the grade's build, not
+as one `make grade-signoff`. Their bad inputs failed as they must (the SRAM
+clock lead's, flat timing's, current density's, the supply trace's, scan
+shift's and four-state reset's), and the hand-off SDC check passed 69 of 69.
+Not yet run on the grade: the power window with its bad input, whose script
+now keeps the grade's period in the workload's name, and `make
+grade-handoff`, which stopped because the partition was rebuilt after the
+top (with the same views) and its check compares the layouts' dates. The
+trace of the top's supply drop (`make grade-supply-trace`) sums to -5.5%
+of sign-off's voltage file on the whole run's files, past its 5% tolerance,
+and stands in `signoff/pending` too.
 
 ## Release 1.1
 
@@ -232,7 +298,10 @@ written again with 0.1.4, and the project's own timing brought to sign-off's
 reference registers (runs/library_update.rst, section Own timing against
 sign-off).
 
-Open: nothing stands in `signoff/pending`, and release 1.1 is made.
+Open: release 1.1 is made, and nothing of it is open. The 125 MHz grade's
+SRAM clock lead of banks 2 and 3 and the trace of its top's supply drop
+stand in `signoff/pending`, and its release run is not made (section
+Release 1.2).
 
 Not checked, or only in part:
 
