@@ -1,6 +1,11 @@
 Carry loop of the 125 MHz speed grade
 =====================================
 
+.. image:: grade_125mhz_partition.png
+
+*The grade's routed partition, drawn from its final DEF by ``make
+grade-stages STAGES=image`` (commit d978428's layout).*
+
 The parser's boundary carry ends in the enable of the length table's clock
 gate, and the gate's enable is launched by registers that the gate itself
 clocks. In release 1.1 one gate clocked all 316 table registers through a

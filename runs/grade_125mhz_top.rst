@@ -1,6 +1,11 @@
 Top timing of the 125 MHz speed grade
 =====================================
 
+.. image:: grade_125mhz_top.png
+
+*The grade's routed top, drawn from its final DEF by ``make grade-stages
+STAGES=top-image`` (commit 94fad61's build).*
+
 The grade's top is built from synthesis at 8.0 ns on release 1.1's floorplan
 and closed by its own ECO and scan-shift stages
 (``grade_125mhz/flow/meltwater/eco.tcl`` and ``shift_hold.tcl``). Release

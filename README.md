@@ -176,15 +176,16 @@ Changes since the freeze:
 
 The grade runs `core_clk` at 8.0 ns and is a new layout of both levels from
 synthesis on release 1.1's floorplan (specification, section Speed grade at
-125 MHz; integration notes, section Speed grade at 125 MHz). Its whole
+125 MHz; integration notes, section Speed grade at 125 MHz; pictures in
+`runs/grade_125mhz_top.png` and `runs/grade_125mhz_partition.png`). Its whole
 sign-off passes at both levels, but it is **not signed off**: the SRAM clock
 lead of banks 2 and 3 in the partition (0.314 and 0.315 ns) lies under the
 grade's window of 0.6 to 0.8 ns, and stands in `signoff/pending`
 (runs/grade_125mhz_sram_lead.rst). The release run with the release bars
 (`make grade-signoff SIGNOFF_RUN_FLAGS=--release`) has not been made yet, and
 no `v1.2` tag exists. Release 1.1 stays the signed-off design, and `make
-signoff` rebuilt it on commit `b2baa7f` to its final DEF sha256 `098e9133`
-and `c9c8f12e`.
+signoff-build` rebuilt it from a clean checkout of commit `b2baa7f` to its
+final DEF sha256 `098e9133` and `c9c8f12e`.
 
 Every figure below comes from the whole runs of commit `d978428`'s layout
 (`signoff run signoff/<level>_125mhz.toml --record`, written to
@@ -214,12 +215,12 @@ The whole runs' verdict lines:
 The project's checks above were run one at a time on the grade's build, not
 as one `make grade-signoff`. Their bad inputs failed as they must (the SRAM
 clock lead's, flat timing's, current density's, the supply trace's, scan
-shift's and four-state reset's), and the hand-off SDC check passed 69 of 69.
-Not yet run on the grade: the power window with its bad input, whose script
-now keeps the grade's period in the workload's name, and `make
-grade-handoff`, which stopped because the partition was rebuilt after the
-top (with the same views) and its check compares the layouts' dates. The
-trace of the top's supply drop (`make grade-supply-trace`) sums to -5.5%
+shift's, four-state reset's, the hand-off SDC check's and the map check's).
+`make grade-handoff` collected 20 files a level, with the hand-off SDC check
+at 69 of 69 and manifests naming the grade, commit `94fad61` with a clean
+work tree, and the Liberty revision 0.1.4. Not yet run on the grade: the
+power window with its bad input, whose script now keeps the grade's period
+in the workload's name. The trace of the top's supply drop (`make grade-supply-trace`) sums to -5.5%
 of sign-off's voltage file on the whole run's files, past its 5% tolerance,
 and stands in `signoff/pending` too.
 
