@@ -116,8 +116,18 @@ Not done
 --------
 
 The next attempt drops the 0.29 ns correction and chooses the stage and the
-branch buffer together: by the estimate, the ``sg13g2_dlygate4sd2_1`` stage
-gives about 0.82 ns of lead, the ``sg13g2_dlygate4sd3_1`` about 0.49 ns, and
-a smaller branch buffer after the first should come within the window. It
-needs a rebuild of both levels and both whole sign-offs, which did not fit
-before the release run.
+branch buffer together. A trial of exactly that, in a folder of its own and
+not committed, picked a ``sg13g2_buf_2`` stage under a ``sg13g2_buf_16``
+branch buffer for bank 2 (estimated lead 0.720 ns), and the check on its
+final netlist read:
+
+.. code-block:: text
+
+   PASS u_bank0.u_ram.u_macro/A_CLK: pin 0.873 ns, 131 registers at 1.609 ns, lead 0.736 ns
+   PASS u_bank1.u_ram.u_macro/A_CLK: pin 0.869 ns, 131 registers at 1.594 ns, lead 0.725 ns
+   PASS u_bank2.u_ram.u_macro/A_CLK: pin 0.977 ns, 131 registers at 1.585 ns, lead 0.609 ns
+   PASS u_bank3.u_ram.u_macro/A_CLK: pin 0.981 ns, 131 registers at 1.590 ns, lead 0.609 ns
+
+Banks 2 and 3 then sit 9 ps inside the window's lower edge. The trial was not
+signed off, and adopting it needs a rebuild of both levels and both whole
+sign-offs, which did not fit before the end of this work.
