@@ -199,7 +199,7 @@ Every figure below comes from the whole runs of commit `d978428`'s layout
 | SRAM clock lead, slow | 0.6 to 0.8 ns | banks 0 and 1: 0.744, 0.726 ns; banks 2 and 3: 0.314, 0.315 ns (**miss**) | | `make sram-clock-lead` |
 | Static IR drop at 1.0 x peak | 0.64% partition, 0.96% top | 0.044% | VDD 0.724%, VSS 0.729% (release 1.1's grid: 1.002%) | sign-off ir, runs/grade_125mhz_grid.rst |
 | Strap and via current density at 1.25 x peak | under 70% of the DC limit | 24.7% | 41.6% | `make current-density` |
-| Power over the peak window, at 8.0 ns | | 54.8 mW | 226.4 mW (release 1.1: 208.8 mW) | sign-off power |
+| Power over the peak window, at 8.0 ns | | 54.8 mW | 226.4 mW (release 1.1: 208.8 mW, 222.1 mW scaled by 8.51/8.0) | sign-off power |
 | DRC (all 862 rules), LVS, antennas, routing | no marker | clean | clean | sign-off |
 | March B, TAP, boundary scan on the final netlist | pass | pass | pass | sign-off gatesim |
 | Scan shift through every chain; no control output unknown after reset | pass, each bad netlist failing | 4 chains; 9 outputs known | 18 chains; 11 outputs known | `make scan-shift`, `make reset-x` |
