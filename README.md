@@ -199,7 +199,7 @@ Every figure below comes from the whole runs of commit `d978428`'s layout
 | SRAM clock lead, slow | 0.6 to 0.8 ns | banks 0 and 1: 0.744, 0.726 ns; banks 2 and 3: 0.314, 0.315 ns (**miss**) | | `make sram-clock-lead` |
 | Static IR drop at 1.0 x peak | 0.64% partition, 0.96% top | 0.044% | VDD 0.724%, VSS 0.729% (release 1.1's grid: 1.002%) | sign-off ir, runs/grade_125mhz_grid.rst |
 | Strap and via current density at 1.25 x peak | under 70% of the DC limit | 24.7% | 41.6% | `make current-density` |
-| Power over the peak window, at 8.0 ns | | 54.8 mW | 226.4 mW (release 1.1: 208.8 mW, 222.1 mW scaled by 8.51/8.0) | sign-off power |
+| Power over the peak window, at 8.0 ns | heavier of accumulation and March B | accumulation: 54.8 mW (March B 21.0 mW) | accumulation: 226.4 mW (March B 91.3 mW; release 1.1: 208.8 mW, 222.1 mW scaled by 8.51/8.0) | sign-off power, `make power-window` |
 | DRC (all 862 rules), LVS, antennas, routing | no marker | clean | clean | sign-off |
 | March B, TAP, boundary scan on the final netlist | pass | pass | pass | sign-off gatesim |
 | Scan shift through every chain; no control output unknown after reset | pass, each bad netlist failing | 4 chains; 9 outputs known | 18 chains; 11 outputs known | `make scan-shift`, `make reset-x` |
@@ -218,9 +218,11 @@ clock lead's, flat timing's, current density's, the supply trace's, scan
 shift's, four-state reset's, the hand-off SDC check's and the map check's).
 `make grade-handoff` collected 20 files a level, with the hand-off SDC check
 at 69 of 69 and manifests naming the grade, commit `94fad61` with a clean
-work tree, and the Liberty revision 0.1.4. Not yet run on the grade: the
-power window with its bad input, whose script now keeps the grade's period
-in the workload's name. The trace of the top's supply drop (`make grade-supply-trace`) sums to -5.5%
+work tree, and the Liberty revision 0.1.4. The power window (`make
+power-window`, its script now keeping the grade's period in the workload's
+name) found full-rate accumulation the heavier workload at both levels:
+226.43 mW at the top and 54.77 mW in a partition, against 91.30 and
+21.04 mW for March B, and its bad input failed. The trace of the top's supply drop (`make grade-supply-trace`) sums to -5.5%
 of sign-off's voltage file on the whole run's files, past its 5% tolerance,
 and stands in `signoff/pending` too.
 
