@@ -7,14 +7,14 @@
 # 125 MHz).
 set sram_lead 0.7
 
-# A branch from the root's own tap runs about 1,000 um up the bus column, and
-# the estimate priced that wire 0.29 ns slower than the routed and extracted
-# one (banks 2 and 3 aimed at 0.72 ns of lead and got 0.96 ns), so those
-# trials take it off.
-set long_branch_excess 0.29
-set sram_branch_cells {sg13g2_buf_8 sg13g2_buf_16}
 set sram_lead_window {0.6 0.8}
-set sram_stage_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_2}
+
+# With a sg13g2_buf_2 stage and branch buffer, banks 2 and 3 were clocked
+# 0.03 ns later than estimated, and the check read 0.63 ns of lead for 0.70
+# ns estimated. With sg13g2_buf_8 and sg13g2_buf_16 their pins were estimated
+# within 0.03 ns, so both lists start at sg13g2_buf_4.
+set sram_branch_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_stage_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set core_clock_nets {}
@@ -42,7 +42,6 @@ $root_tap_net setSigType CLOCK
 $root_tap setLocation {*}[[$root_driver getInst] getLocation]
 $root_tap setPlacementStatus PLACED
 lappend core_clock_nets $root_tap_net
-set long_branch_nets [list $root_tap_net]
 estimate_parasitics -placement
 
 proc mean_register_arrival {prefix} {
@@ -57,6 +56,8 @@ proc mean_register_arrival {prefix} {
   expr {$sum / $count}
 }
 
+set sram_buffers {}
+set sram_stages {}
 foreach bank $banks bank_clock_pins $sram_clock_pins {
   set bank_name [$bank getName]
   set prefix [lindex [split $bank_name .] 0].
@@ -89,7 +90,6 @@ foreach bank $banks bank_clock_pins $sram_clock_pins {
     if {[llength [$net getITerms]] > 8} continue
     set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
     set arrival [pin_arrival "[[$driver getInst] getName]/X"]
-    if {$net in $long_branch_nets} { set arrival [expr {$arrival - $long_branch_excess}] }
     # the branch only adds delay, so a net that arrives after the target can't
     # serve, and the root's own net serves through its tap
     if {$arrival >= $target || $net eq $root_net} continue
@@ -98,12 +98,15 @@ foreach bank $banks bank_clock_pins $sram_clock_pins {
   set best {}
   foreach entry [lsort -real -index 0 $candidates] {
     set net [lindex $entry 1]
+    # Driven straight into two branch buffers, the 1,000 um wire from the
+    # root's tap was estimated 0.035 ns slow and the banks came to 0.81 ns,
+    # so that tap serves through a stage only.
+    if {$net eq $root_tap_net} continue
     foreach cell $sram_branch_cells {
       $buffer swapMaster [[ord::get_db] findMaster $cell]
       [$buffer findITerm A] connect $net
       estimate_parasitics -placement
       set arrival [pin_arrival "$bank_name/A_CLK"]
-      if {$net in $long_branch_nets} { set arrival [expr {$arrival - $long_branch_excess}] }
       set error [expr {abs($arrival - $target)}]
       if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $arrival $cell] }
       [$buffer findITerm A] disconnect
@@ -113,9 +116,9 @@ foreach bank $banks bank_clock_pins $sram_clock_pins {
   $buffer swapMaster [[ord::get_db] findMaster $cell]
   [$buffer findITerm A] connect $net
 
-  # Where no tap brings the pins into the window, a delay cell beside the
-  # branch buffer lets an earlier tap serve: banks 2 and 3 lay 0.56 ns behind
-  # their registers from the nearest leaf and 0.95 ns from the root.
+  # Where no tap brings the pins into the window, a stage beside the branch
+  # buffer lets an earlier tap serve: banks 2 and 3 lay 0.56 ns behind their
+  # registers from the nearest leaf and 0.95 ns from the root.
   set lead [expr {$target + $sram_lead - $arrival}]
   if {$lead < [lindex $sram_lead_window 0] || $lead > [lindex $sram_lead_window 1]} {
     [$buffer findITerm A] disconnect
@@ -132,25 +135,68 @@ foreach bank $banks bank_clock_pins $sram_clock_pins {
       foreach stage_cell $sram_stage_cells {
         $stage swapMaster [[ord::get_db] findMaster $stage_cell]
         [$stage findITerm A] connect $net
-        estimate_parasitics -placement
-        set arrival [pin_arrival "$bank_name/A_CLK"]
-        if {$net in $long_branch_nets} { set arrival [expr {$arrival - $long_branch_excess}] }
-        set error [expr {abs($arrival - $target)}]
-        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $arrival $stage_cell] }
+        foreach cell $sram_branch_cells {
+          $buffer swapMaster [[ord::get_db] findMaster $cell]
+          estimate_parasitics -placement
+          set arrival [pin_arrival "$bank_name/A_CLK"]
+          set error [expr {abs($arrival - $target)}]
+          if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $arrival $stage_cell $cell] }
+        }
         [$stage findITerm A] disconnect
       }
     }
-    lassign $best error net arrival stage_cell
+    lassign $best error net arrival stage_cell cell
     $stage swapMaster [[ord::get_db] findMaster $stage_cell]
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
     [$stage findITerm A] connect $net
     set cell "$stage_cell and $cell"
     # the next bank may share the stage, and the root one long wire less
     lappend core_clock_nets $stage_net
-    if {$net in $long_branch_nets} { lappend long_branch_nets $stage_net }
+    lappend sram_stages $stage
   }
-  puts [format "%s: branch from %s by %s, clock pins at %.3f ns, registers at %.3f ns, lead %.3f ns" \
-    $bank_name [$net getName] $cell $arrival [expr {$target + $sram_lead}] [expr {$target + $sram_lead - $arrival}]]
+  lappend sram_buffers $buffer
+  puts "$bank_name: branch from [$net getName] by $cell"
 }
+
+# A bank that shares an earlier bank's stage loads it after that bank's cells
+# were chosen (bank 2's pins came 0.07 ns later than its estimate), so every
+# stage and branch buffer is chosen again with all branches in place, for the
+# least squared error over the banks.
+proc lead_error {} {
+  set sum 0.0
+  foreach bank $::banks {
+    set bank_name [$bank getName]
+    set registers [mean_register_arrival [lindex [split $bank_name .] 0].]
+    set sum [expr {$sum + ($registers - [pin_arrival "$bank_name/A_CLK"] - $::sram_lead) ** 2}]
+  }
+  return $sum
+}
+foreach sweep {1 2} {
+  foreach inst [concat $sram_stages $sram_buffers] {
+    set cells [expr {$inst in $sram_stages ? $sram_stage_cells : $sram_branch_cells}]
+    set best {}
+    foreach cell $cells {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set error [lead_error]
+      if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $cell] }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  }
+}
+estimate_parasitics -placement
+foreach bank $banks {
+  set bank_name [$bank getName]
+  set prefix [lindex [split $bank_name .] 0].
+  set cells [lmap inst [concat $sram_stages $sram_buffers] {
+    if {[string match "${prefix}*" [$inst getName]]} { [$inst getMaster] getName } else continue
+  }]
+  set arrival [pin_arrival "$bank_name/A_CLK"]
+  set registers [mean_register_arrival $prefix]
+  puts [format "%s: all branches in place, %s, clock pins at %.3f ns, registers at %.3f ns, lead %.3f ns" \
+    $bank_name [join $cells " and "] $arrival $registers [expr {$registers - $arrival}]]
+}
+
 # the early tap goes if no branch took it
 if {[llength [$root_tap_net getITerms]] == 1} {
   odb::dbInst_destroy $root_tap
