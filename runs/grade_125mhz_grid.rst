@@ -214,6 +214,65 @@ share and lies above the 35.5% that the specification scaled from release
 
 .. image:: grade_125mhz_grid_vdd_after.png
 
+Trace on the whole run
+----------------------
+
+On the files of the grade's whole sign-off of the top (layout of commit
+d978428), the trace summed 6.429 mV of VDD against 6.802 mV in the voltage
+file (-5.5%) and 6.494 mV of VSS against 6.879 mV (-5.6%), outside its 5%.
+Both worst cell nodes lie in the middle of the strip, 1,900 um from the
+taps, where the path runs along Metal1 rails for long stretches.
+
+Along the VDD path the trace held the voltage file within 1 uV at every
+filler on the rail from x = 3733 to 3601 (y = 173.88), and then fell behind
+in steps at single places: 0.076 mV at x = 3519.3, 0.066 mV near 3440 and
+0.21 mV at x = 1843.0, where the path enters the stretch of rail around the
+worst node. At each step the current file does not run straight along the
+rail but leaves it for a node in a cell's pin and comes back at a slant:
+
+.. code-block:: text
+
+   Metal1,3519.2950,173.8800,Metal1,3519.5500,174.3400,2.893e-06
+   Metal1,3519.5500,174.3400,Metal1,3519.5550,173.3800,2.893e-06
+   Metal1,1842.9800,173.8800,Metal1,1843.0100,174.5500,6.957e-05
+
+The trace priced such a segment by the width of the widest shape holding its
+ends (0.26 um for the last line, 0.36 ohm). The drops in the voltage file fit
+the box between the segment's ends instead, the longer side over the shorter
+at Metal1's 0.135 ohm a square: 0.135 x 0.96 / 0.005 = 26 ohm on the second
+line (0.076 mV at 2.893 uA) and 0.135 x 0.67 / 0.03 = 3.0 ohm on the third
+(0.21 mV at 69.6 uA). A slanted segment between two of the grid's own
+straps, such as VSS's ``TopMetal1 (11.18 189.76)-(12.16 175.77)``, keeps the
+strap's width: priced as a box, it put the VSS sum 25% above the file. The
+trace now prices a slanted segment by its box only where the shape holding
+it is a cell's pin (``scripts/supply_trace.py``).
+
+.. list-table:: Path sum against the voltage file, before and after the change
+   :header-rows: 1
+
+   * - Files
+     - Before
+     - After
+   * - whole run, VDD (6.802 mV)
+     - 6.429 mV, -5.5%
+     - 6.813 mV, +0.2%
+   * - whole run, VSS (6.879 mV)
+     - 6.494 mV, -5.6%
+     - 6.921 mV, +0.6%
+   * - grid trial with bridges, VDD (6.596 mV)
+     - 6.572 mV, -0.4%
+     - 6.595 mV, -0.0%
+   * - grid trial with bridges, VSS (6.825 mV)
+     - 6.764 mV, -0.9%
+     - 6.867 mV, +0.6%
+   * - grid trial with release 1.1's grid, VDD (12.022 mV)
+     - 11.826 mV, -1.6%
+     - 11.826 mV, -1.6%
+
+The tolerance stays at 5%, and ``make grade-supply-trace-faults`` still fails
+on each of its three bad inputs (VDD -49.9% on half the current). The path
+sums in the tables above this section were taken before the change.
+
 Open and unchecked
 ------------------
 
@@ -225,11 +284,9 @@ Open and unchecked
   which sign-off refused, since every grade run ends in ``period_ns=8.0``.
   Both now name ``test=workload,period_ns=8.0`` (commit 2a34de6).
 * The trace gives a via array's cuts to the solver's rows by their distance
-  to each row's lower node, which is an estimate. The path sums differ from
-  the voltage file by -1.6% (before, VDD), -0.4% (after, VDD) and -0.9%
-  (VSS), within the trace's 5%. The path to a partition's node is not held to
-  that tolerance, because the voltage file adds connections inside the block
-  that the current file does not list.
+  to each row's lower node, which is an estimate. The path to a partition's
+  node is not held to the 5% tolerance, because the voltage file adds
+  connections inside the block that the current file does not list.
 * DRC of the after layout's GDS is unchecked. The run
   (``signoff run signoff/meltwater_125mhz.toml --only drc``, output folder
   ``grid_so_bridges_drc``) had not finished its first four decks after

@@ -149,7 +149,14 @@ def read_segments(path, rules, grid, tech, resistance, failures):
             if shape is None:
                 failures.append("line %d: %s %s: %s" % (number, layer0, where, reason))
                 continue
-            ohms = resistance[layer0] * (abs(x1 - x0) + abs(y1 - y0)) / shape.width()
+            along, across = sorted((abs(x1 - x0), abs(y1 - y0)), reverse=True)
+            if across > 0.0 and shape.cell:
+                # A slanted segment into a cell's pin is priced in the voltage
+                # file as the box between its ends, the longer side over the
+                # shorter: a slant of 5 nm across 1 um of Metal1 is 26 ohm there.
+                ohms = resistance[layer0] * along / across
+            else:
+                ohms = resistance[layer0] * (along + across) / shape.width()
             segments.append(Segment(ends, current, ohms, layer0, component(layer0, shape.kind.endswith(" pin")), where))
             continue
         cut = tech.cut_of.get((layer0, layer1))
