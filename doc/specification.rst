@@ -1125,11 +1125,13 @@ The SRAM branches are tapped the same way. The partition's tree has its root
 and then its leaves, with no level between them, and the early leaf that
 serves banks 0 and 1 has no room for more loads. Banks 2 and 3 are therefore
 fed from a tap of their own beside the root, which loads the root with one
-buffer's input and not with the 1,000 um branch, through a delay cell beside
-their branch buffers. The stage as built also takes 0.29 ns off the
-estimate of that wire, a figure that came from a check on which the branch
-was not extracted; the estimate was right, and banks 2 and 3 lead by 0.31 ns
-instead of about 0.7 ns (runs/grade_125mhz_sram_lead.rst).
+buffer's input and not with the 1,000 um branch, through a stage beside
+bank 2's branch buffer that both banks share. Each stage and branch buffer is
+a sg13g2_buf_4 or stronger, chosen for the least squared error of the four
+banks' leads against 0.7 ns with every branch in place. The estimate at the
+tree stage then priced the branch pins within 0.002 ns of the routed check,
+and the leads of banks 2 and 3 came out 0.05 ns short of it, because their
+registers arrive earlier once routed (runs/grade_125mhz_sram_lead.rst).
 
 At the top, each repair stage on the routed database runs once per corner, in
 a session that loads that corner alone, reads the wires and then the
