@@ -70,7 +70,18 @@ if {$::env(STAGE) eq "cts"} {
   foreach capture $::scan_port_captures {
     unset_dont_touch [get_nets -of_objects $capture]
   }
-  repair_on_extracted_wires_with_share 0.0 0.14 $wire_share -skip_design
+
+  # Hold delay on a capture costs its functional setup at the slow corner
+  # about 2.5 times over, and those paths have only a few tenths of a ns. The
+  # second round therefore aims just over the goal with sign-off's deviation,
+  # and with buffers, whose steps are finer than the delay cells'. At 0.14 ns
+  # with delay cells it gave lane2_data[21]'s capture a sg13g2_dlygate4sd1_1
+  # (0.385 ns slow), which left +0.070 ns of functional setup, and
+  # readout_ready's capture, at 0.129 ns of hold, a buffer that left +0.022 ns.
+  set delay_cells [get_lib_cells sg13g2_dlygate*]
+  set_dont_use $delay_cells
+  repair_on_extracted_wires_with_share 0.0 0.12 $wire_share -skip_design
+  unset_dont_use $delay_cells
 }
 report_worst_slack -min
 report_worst_slack -max
