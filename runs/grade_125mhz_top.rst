@@ -138,18 +138,153 @@ them from 0.056 ns better to 0.022 ns worse than the repair did.
      - pass
      - pass
 
-What it costs and what stays open
+Second hold round on the captures
 ---------------------------------
 
-The slow-corner session sees more pins near their load limits than a
-two-corner one did, and its design repair added about 2,100 buffers. The fast
-passes added about 430 hold buffers in the functional mode and 1,200 in scan
-shift. The top stays far under its cell ceiling, but the grade's top draws
-more power than release 1.1's for these cells (section Power of the
-integration notes gives the figure).
+The partition was rebuilt for its SRAM branches (commit 7ad7008), and the top
+was built again on its new views. The quick sign-off of that top
+(``--only slack,electrical,clocks``) read setup +0.022 ns, under the goal of
++0.10 ns, on readout_ready's capture:
 
-readout_ready's boundary-scan capture is the top's worst setup path, at
-+0.127 ns of the +0.10 ns goal, with no delay cell on it: its budget is the
-core period less the input delay of 3.8 ns and the reference register's
-latency, about 0.45 ns of wire. Any later hold repair on that input would
-take it under the goal.
+.. code-block:: text
+
+   7.0921 v readout_ready (in)
+   7.2182 v input1772/X (sg13g2_buf_8)
+   7.3636 ^ u_boundary_scan.u_readout_ready._04_/Y (sg13g2_a22oi_1)
+   7.6826 v u_boundary_scan.u_readout_ready._06_/Y (sg13g2_o21ai_1)
+   7.8054 v hold10897/X (sg13g2_buf_1)
+   0.0218   slack (MET)
+
+The buffer came from the routed scan-shift stage's second round at the fast
+corner, which aimed the captures' hold at 0.14 ns. Read in that session,
+readout_ready's capture had 0.129 ns, enough for the goal of 0.09 ns with
+sign-off's deviation (0.022 ns), and 176 of the 186 captures lay under
+0.14 ns. The round also gave lane2_data[21]'s capture a
+``sg13g2_dlygate4sd1_1`` (0.385 ns at the slow corner), which left it
++0.070 ns of functional setup. A capture's hold in shift and its setup in
+the functional mode lie on the same cells, so every ns of hold delay at the
+fast corner costs about 2.5 ns of setup at the slow one.
+
+The second round now aims at 0.12 ns and uses buffers only, since their
+steps are finer than the delay cells' (commit c1ca70d).
+
+.. list-table:: Quick sign-off of the top on the rebuilt partition
+   :header-rows: 1
+
+   * - Figure
+     - Round at 0.14 ns, delay cells
+     - Round at 0.12 ns, buffers (c1ca70d)
+   * - worst setup, ``func`` slow
+     - +0.022 ns (readout_ready capture)
+     - +0.138 ns (readout_ready capture)
+   * - worst hold
+     - +0.119 ns
+     - +0.102 ns
+   * - electrical, clocks
+     - pass
+     - pass
+
+readout_ready's capture
+-----------------------
+
+The input's paths into ``u_readout_merge`` have +1.25 ns of setup, because
+both ends are core_clk registers and the tree's latency cancels. The tight
+path is the capture into the input cell's own flop, which tck clocks, under
+the crossing's ``set_max_delay 8.0 -ignore_clock_latency``. Its lines on the
+layout of commit c1ca70d:
+
+.. code-block:: text
+
+   3.2549 ^ u_frame_sequencer.cfg_frames[29]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   7.0549 v input external delay
+   7.0921 v readout_ready (in)
+   7.2182 v input1772/X (sg13g2_buf_8)
+   7.3637 ^ u_boundary_scan.u_readout_ready._04_/Y (sg13g2_a22oi_1)
+   7.4605 v rebuffer2536/Y (sg13g2_inv_2)
+   7.5707 ^ rebuffer2537/Y (sg13g2_inv_4)
+   7.6777 v u_boundary_scan.u_readout_ready._06_/Y (sg13g2_o21ai_1)
+   7.6779 v u_boundary_scan.u_readout_ready.shift_out$_DFFE_PN0P_/D (sg13g2_dfrbpq_1)
+   8.0000    max_delay
+   -0.1837   library setup time
+   0.1384    slack (MET)
+
+The input's 3.8 ns budget counts from the clock's arrival at the reference
+register, 3.255 ns after the clock port through the clock mux and 13 levels
+of the top's tree, so the data is at the port 7.055 ns after the edge. The
+max delay ignores the latency at both ends and does not give those 3.255 ns
+back. Of the 8.0 ns, 0.184 ns go to the flop's setup, and 0.76 ns remain from
+the port to the flop, about 0.45 ns once the input buffer and the cell's mux
+are taken off. The cells of the path take 0.62 ns, so the slack is set by the
+depth of the top's tree at the reference register and not by the wire. A
+shallower core tree at the top, or a budget for this capture that counts
+from the clock port, would give the path its slack back. Neither is in this
+release.
+
+Where the repairs sit
+---------------------
+
+A census of the top's final database (commit c1ca70d's layout, from the
+instances' names, their places and the cells that each chain of them drives)
+finds 6,782 repair cells, all in the strip under the partitions
+(y < 183.7 um):
+
+.. list-table:: Repair cells of the top by kind
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Where they sit
+   * - ``wire``, ``load_slew``, ``max_cap``, ``fanout`` (design repair)
+     - 2,326, 1,060, 36, 96
+     - 2,465 of them on nets that a partition's pin drives, 1,000 to
+       3,500 um long
+   * - ``rebuffer`` (setup repair)
+     - 1,150
+     - 201 in the boundary-scan register, 174 in ``u_readout_merge``, 206
+       behind the partitions' pins
+   * - ``hold``
+     - 1,930
+     - scan chains and the scan enable, see below
+   * - ``scan_port_split``
+     - 184
+     - one on each kept boundary-scan net that also has core loads
+
+The design repair follows the floorplan and not the loads. ``u_readout_merge``
+sits in the middle of the strip (x = 1,742 to 2,053 um) and
+``u_register_file`` at its west end (x = 65 to 348 um), while the four
+partitions' pins are spread over 3,760 um. The lanes' readout data and the
+partitions' status therefore run 1,000 to 3,500 um along the strip, and the
+chains of buffers on them span 1,740 um at the median. No pin of the top is
+near its load limit: at the slow corner, with the final wires, every repair
+cell and every logic cell drives under half its limit, and the most loaded
+pins are the partitions' ``readout_data`` outputs at 63 to 66% of 0.3 pF.
+
+The hold buffers feed 665 scan-in pins (``SCD``) of 612 flops, 795 scan-enable
+pins (``SCE``) of 360 flops, and 1,492 data pins of 787 flops, of which 382
+in the boundary-scan register, whose shift path runs through the data pin.
+1,170 are ``sg13g2_buf_1``, 554 are delay cells. In scan shift the trees of
+core_clk, fabric_clk and tck reach the flops at 1.08 to 1.23 ns at
+the fast corner, so the clock branches do not cause them. The chains' hops
+from one flop's Q to the next flop's scan input have almost no logic, and the
+repairs aim above the goal (0.25 ns in shift at the fast corner, 0.20 ns in
+the functional mode) because sign-off read hold up to 0.022 ns below the
+sessions, so nearly every hop takes a buffer. The scan enable has a
+minimum input delay of 0 ns at its port and reaches the flops after about
+1.2 ns of tck tree. Its buffers leave the scan-enable pins 0.29 to 0.43 ns of hold at
+worst and 0.47 to 1.01 ns at the median of each block, more than the goal
+needs.
+
+The figures are from this layout, not from commit e0e6657's, whose slow
+session added about 2,100 design-repair buffers and whose fast sessions
+added about 430 hold buffers in the functional mode and 1,200 in scan shift.
+No change to the layout was made for them in this release. Stitching the
+chains in an order that leaves one cell of logic or wire between neighbours,
+aiming the routed hold rounds closer to the goal once sign-off's deviation is
+better known, and placing ``u_register_file`` nearer the partitions' status
+pins are the levers for a later one.
+
+What stays open
+---------------
+
+readout_ready's boundary-scan capture remains the top's worst setup path.
+Any later hold repair on that input takes it under the goal.
