@@ -95,3 +95,9 @@ grade-top-signoff-5,5273,top sign-off (slack) with the captures held at 0.14 ns 
 grade-grid-release,5273,power grid: release 1.1's grid on the grade's top (sign-off power and IR; VDD 1.002% FAIL; VSS 0.726% at 225.6 mW),,,,,,,,,grade_125mhz_grid.rst
 grade-grid-bridges,5273,power grid: VDD bridges over the strip's top edge (sign-off power and IR; VDD 0.722%; VSS 0.726% at 225.6 mW; worst density 42.6%),,,,,,,unchecked (DRC run unfinished),,grade_125mhz_grid.rst
 grade-flat-1,67653,flat timing of the grade (161023e),0.052 (func slow; goal 0.10),,,,0.141,,,,grade_125mhz_sram_lead.rst
+grade-part-lead-1,15595,partition build with the SRAM branches chosen again with all in place from sg13g2_buf_2 up (not committed; leads of banks 2 and 3 0.629 and 0.632 ns),,,,,,,,,grade_125mhz_sram_lead.rst
+grade-part-lead-2,15595,partition build with banks 2 and 3 straight on the root's tap and aimed 0.05 ns later (not committed; leads 0.809 and 0.820 ns FAIL),,,,,,,,,grade_125mhz_sram_lead.rst
+grade-part-lead-3,15595,partition build with a sg13g2_buf_8 stage and branch buffers aimed 0.04 ns later (not committed; leads 0.738 and 0.737 ns),,,,,,,,,grade_125mhz_sram_lead.rst
+grade-part-signoff-6,15595,partition sign-off (slack) with the SRAM branches from sg13g2_buf_4 up and the root's tap through a stage (7ad7008; leads 0.710 0.692 0.668 0.669 ns),0.315 (sign-off),,,,0.120,,,,grade_125mhz_sram_lead.rst
+grade-top-signoff-6,5273,top sign-off (slack) on the partition of 7ad7008 with the captures' second round at 0.14 ns and delay cells,0.022 (sign-off; goal 0.10),,,,0.119,,,,grade_125mhz_top.rst
+grade-top-signoff-7,5273,top sign-off (slack) with the captures' second round at 0.12 ns and buffers only (c1ca70d),0.138 (sign-off),,,,0.102,,,,grade_125mhz_top.rst
