@@ -33,6 +33,11 @@ drawn, not as abstracts.
        of the whole runs of the new configurations), partitions drawn in
      - 16 minutes, one thread
      - 0
+   * - ``strict-antenna-top-4``
+     - the 125 MHz grade's top GDS (2026-12-21, commit c1ca70d's layout,
+       final DEF sha256 ``d27da7d0``), partitions drawn in
+     - 19 minutes, one thread
+     - 0
 
 The report databases held no item. The run is a one-off look, not a check
 that the build repeats, and the partition's own GDS was not given it.
