@@ -65,21 +65,25 @@ the chip's top owner:
   and side margin, between the strip's top VDD TopMetal2 strap (y = 168.78
   um) and the next one above (y = 208.78 um). The taps are unchanged.
 * The partition's mean register clock latency from its ``core_clk`` pin is
-  1.600 ns at the slow corner (release 1.1: 1.362 ns), from the grade's
+  1.568 ns at the slow corner (release 1.1: 1.362 ns), from the grade's
   final stage (``final/clock_latency.txt``). The top's tree is balanced to
   it.
 * The top's mean clock arrivals at the slow, typical and fast corners are
-  ``core_clk`` 3.111, 1.987 and 1.327 ns, ``fabric_clk`` 2.867, 1.787 and
-  1.208 ns, and ``tck`` 2.829, 1.811 and 1.241 ns in ``func`` and 2.999,
-  1.912 and 1.291 ns in ``shift`` (figures ``clock_arrival_*`` of the
-  grade's sign-off of the top's timing, commit e0e6657).
-* The top's repairs added about 2,100 buffers and 1,600 hold buffers to its
-  strip, which raise its own power over release 1.1's. The power over the
+  ``core_clk`` 3.077, 1.930 and 1.264 ns, ``fabric_clk`` 2.920, 1.823 and
+  1.237 ns, and ``tck`` 2.881, 1.848 and 1.270 ns in ``func`` and 3.005,
+  1.898 and 1.270 ns in ``shift`` (figures ``clock_arrival_*`` of the
+  grade's release run, commit 75bf5c3).
+* The top's repairs put 6,782 cells into its strip: 3,518 in design repair,
+  2,465 of them on the long nets from the partitions' pins to
+  ``u_readout_merge`` and ``u_register_file``, and 1,930 for hold, mostly on
+  scan-chain hops and the scan enable (runs/grade_125mhz_top.rst, section Where the repairs sit).
+  They raise the top's own power over release 1.1's. The power over the
   grade's peak window, its IR drop and the current density are in the
-  README's Release 1.2 section, from the grade's whole sign-off.
-* The grade is not signed off while the SRAM clock lead of banks 2 and 3
-  (0.314 ns) lies under its window of 0.6 to 0.8 ns (``signoff/pending``).
-  Sign-off passes their read paths and hold with that lead.
+  README's Release 1.2 section, from the grade's release run.
+* readout_ready's boundary-scan capture is the top's worst setup path
+  (+0.138 ns against the goal of +0.10 ns), because its input budget counts
+  from the top tree's latency at the reference register. A later change to
+  the top's tree or to that input's budget must keep it in view.
 
 Every figure below names the build step, ``make`` target or run that gave
 it. Sign-off figures come from each level's latest whole sign-off run, named

@@ -315,3 +315,34 @@ Unchecked
   testbench was still being brought up for the boundary scan, stopped because
   its run ``test=tap,tap_states,sample_preload,extest,sample_traffic`` failed
   with no mutant on. The run recorded here is the repeat, with no failure.
+
+The 125 MHz grade
+-----------------
+
+The grade's release run (commit ``75bf5c3``, run ``release-1.2`` of the runs
+table) drew over the grade's RTL, whose patch for the table gate moves some
+numbers. Its survivors are mutants of the list above:
+
+.. list-table:: Survivors of the grade's release run
+   :header-rows: 1
+
+   * - Level and draw
+     - Survivors
+     - Caught
+   * - partition, all modules (the top's testbench)
+     - 16 (mutant 15 above, ``u_parser.place[153]``), 22, 25
+     - 27 of 30
+   * - partition, control logic
+     - none
+     - 20 of 20
+   * - top, all modules
+     - 8 (mutant 5, then 7, above: the read gate's test enable)
+     - 29 of 30
+   * - top, control logic
+     - 97, 98
+     - 18 of 20
+
+In the top's control draw, sign-off set mutant 105 (``group_valid`` never
+reset, above) aside by its own rule and drew another in its place. The first
+release run of the grade, of commit ``c1ca70d`` on the same layout, had
+counted 17 of 20 there.

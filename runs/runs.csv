@@ -101,3 +101,6 @@ grade-part-lead-3,15595,partition build with a sg13g2_buf_8 stage and branch buf
 grade-part-signoff-6,15595,partition sign-off (slack) with the SRAM branches from sg13g2_buf_4 up and the root's tap through a stage (7ad7008; leads 0.710 0.692 0.668 0.669 ns),0.315 (sign-off),,,,0.120,,,,grade_125mhz_sram_lead.rst
 grade-top-signoff-6,5273,top sign-off (slack) on the partition of 7ad7008 with the captures' second round at 0.14 ns and delay cells,0.022 (sign-off; goal 0.10),,,,0.119,,,,grade_125mhz_top.rst
 grade-top-signoff-7,5273,top sign-off (slack) with the captures' second round at 0.12 ns and buffers only (c1ca70d),0.138 (sign-off),,,,0.102,,,,grade_125mhz_top.rst
+release-1.2-try-1,15595 partition / 5262 top,clean make grade-signoff of c1ca70d with --release (16 of 18 steps; top record check and the SRAM clock lead's bad input failed),0.315 partition / 0.138 top (sign-off),0.00,,,0.120 / 0.102,0,0,,README.md (Release 1.2)
+release-1.2-try-2,15595 partition / 5262 top,clean make grade-signoff of e1dd33a with --release (stopped by a machine shutdown after the partition's sign-off and extra-rule DRC had passed),0.315 partition (sign-off),0.00,,,0.120,,0 (partition),,README.md (Release 1.2)
+release-1.2,15595 partition / 5262 top,clean make grade-signoff of 75bf5c3 with --release (18 of 18 steps; SIGNOFF PASS at both levels of the grade; 76 min),0.315 partition / 0.138 top (sign-off),0.00,,,0.120 / 0.102,0,0,,README.md (Release 1.2)

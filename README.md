@@ -20,15 +20,17 @@ faces the hub. Drawn from release 1.0's GDS by `make top-picture`; release
 1.1's ECO adds a few hundred small cells, which do not show at this scale
 (runs/library_update_eco.rst shows where they are).*
 
-**Status: signed off, release 1.1.** A 125 MHz speed grade is built and
-passes its whole sign-off at both levels, but is not signed off (section
-Release 1.2). Release 1.1 is release 1.0's layout
+**Status: signed off, release 1.1; the 125 MHz speed grade is signed off
+as release 1.2.** Release 1.1 is release 1.0's layout
 timed with the kit's cell Liberty 0.1.4 and repaired by an ECO on each
 level's final database. A clean `make signoff` of commit `4ab6a15` (tag
 `v1.1`) passed all 16 of its steps, with `SIGNOFF PASS` at
 `lane_partition_library_update` (31 checks) and `meltwater_library_update`
 (32 checks) under the release bars, every project check with its bad inputs
-on the updated design, and the hand-off (section Release 1.1).
+on the updated design, and the hand-off (section Release 1.1). Release 1.2
+is a second layout of both levels at 8.0 ns, and a clean `make
+grade-signoff` of commit `75bf5c3` (tag `v1.2`) passed all 18 of its
+steps under the release bars (section Release 1.2).
 
 ## Targets and results
 
@@ -113,7 +115,7 @@ The build needs the installed tools named in `tools/README.rst`, the IHP
 SG13G2 process kit at `$PDK_ROOT`, OpenROAD and OpenSTA for pictures and the
 project's timing scripts, KLayout for the GDS, and the `signoff` command, which
 is the project's sign-off. Only `SIGNOFF PASS` is signed off. Open items
-stand in `signoff/pending`, which holds two, of the 125 MHz grade.
+would stand in `signoff/pending`, which holds none.
 
 ## Hand-off views
 
@@ -172,59 +174,89 @@ Changes since the freeze:
 |---|---|
 | The TAP gains a 290-cell boundary-scan register, EXTEST and SAMPLE/PRELOAD, and `tdo_en` (top only) | without them it was not an IEEE 1149.1 TAP (Design review, row F3) |
 
-## Release 1.2: the 125 MHz speed grade (not signed off)
+## Release 1.2: the 125 MHz speed grade
 
 The grade runs `core_clk` at 8.0 ns and is a new layout of both levels from
 synthesis on release 1.1's floorplan (specification, section Speed grade at
 125 MHz; integration notes, section Speed grade at 125 MHz; pictures in
-`runs/grade_125mhz_top.png` and `runs/grade_125mhz_partition.png`). Its whole
-sign-off passes at both levels, but it is **not signed off**: the SRAM clock
-lead of banks 2 and 3 in the partition (0.314 and 0.315 ns) lies under the
-grade's window of 0.6 to 0.8 ns, and stands in `signoff/pending`
-(runs/grade_125mhz_sram_lead.rst). The release run with the release bars
-(`make grade-signoff SIGNOFF_RUN_FLAGS=--release`) has not been made yet, and
-no `v1.2` tag exists. Release 1.1 stays the signed-off design, and `make
-signoff-build` rebuilt it from a clean checkout of commit `b2baa7f` to its
-final DEF sha256 `098e9133` and `c9c8f12e`.
+`runs/grade_125mhz_top.png` and `runs/grade_125mhz_partition.png`). Release
+1.2 is commit `75bf5c3`, tagged `v1.2`. It was made by a run of
 
-Every figure below comes from the whole runs of commit `d978428`'s layout
-(`signoff run signoff/<level>_125mhz.toml --record`, written to
-`runs/signoff.csv`) or from the project's checks on the same build.
+    make -j3 grade-signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4
+
+from a clean checkout, on 2026-12-21 from 22:19 UTC, in 76 minutes. It built
+both levels of the grade from synthesis to GDS and their views, ran both
+whole sign-offs of `lane_partition_125mhz` and `meltwater_125mhz` with the
+release bars, every project check with its bad inputs, the trace of the
+top's supply drop, and `make grade-handoff`, and ended with `signoff: 18
+passed, 0 failed`. In a second clean checkout of the same commit, `make
+signoff-build` rebuilt release 1.1 to its final DEF sha256 `098e9133` and
+`c9c8f12e`. The grade's layout is the same as that of the runs before:
+final DEF sha256 `cf41d3db` (partition) and `d27da7d0` (top). `make
+grade-handoff` collected 20 files a level, with manifests naming commit
+`75bf5c3` and no changed path, and its SDC check passed 69 of 69. The top's DRC with all 862 rules ran
+on the release run's GDS in a run of its own (`signoff run
+signoff/meltwater_125mhz.toml --only drc -j 4`, 2026-12-21 from 22:24 UTC,
+128 minutes): no marker, with the note that density was not checked.
 
 | Target | Limit or goal | `lane_partition` | `meltwater` | Run |
 |---|---|---|---|---|
-| Setup slack, slow corner, 5% OCV | goal +0.10 ns | +0.366 ns (table gate enable) | +0.127 ns (readout_ready's boundary-scan capture) | sign-off slack, goals |
-| Hold slack, every corner | goal +0.09 ns | +0.110 ns | +0.112 ns (shift, fast) | sign-off slack, goals |
-| Flat timing | goal +0.10 ns setup, positive hold | | setup +0.219 ns func, +0.200 ns shift; hold +0.141 ns | `make flat-timing` |
-| SRAM clock lead, slow | 0.6 to 0.8 ns | banks 0 and 1: 0.744, 0.726 ns; banks 2 and 3: 0.314, 0.315 ns (**miss**) | | `make sram-clock-lead` |
-| Static IR drop at 1.0 x peak | 0.64% partition, 0.96% top | 0.044% | VDD 0.724%, VSS 0.729% (release 1.1's grid: 1.002%) | sign-off ir, runs/grade_125mhz_grid.rst |
-| Strap and via current density at 1.25 x peak | under 70% of the DC limit | 24.7% | 41.6% | `make current-density` |
-| Power over the peak window, at 8.0 ns | heavier of accumulation and March B | accumulation: 54.8 mW (March B 21.0 mW) | accumulation: 226.4 mW (March B 91.3 mW; release 1.1: 208.8 mW, 222.1 mW scaled by 8.51/8.0) | sign-off power, `make power-window` |
-| DRC (all 862 rules), LVS, antennas, routing | no marker | clean | clean | sign-off |
+| Setup slack, slow corner, 5% OCV | goal +0.10 ns | +0.315 ns | +0.138 ns (readout_ready's boundary-scan capture) | sign-off slack, goals |
+| Hold slack, every corner | goal +0.09 ns | +0.120 ns (shift, fast) | +0.102 ns (shift, fast) | sign-off slack, goals |
+| Flat timing | goal +0.10 ns setup, positive hold | | setup +0.218 ns func, +0.341 ns shift; hold +0.091 ns (shift, fast) | `make flat-timing` |
+| SRAM clock lead, slow | 0.6 to 0.8 ns | 0.710, 0.692, 0.668, 0.669 ns (banks 0 to 3) | | `make sram-clock-lead` |
+| Clock slew at registers, typical | at most 150 ps | 82 ps | 79 ps | sign-off clocks |
+| Static IR drop at 1.0 x peak | 0.64% partition, 0.96% top | 0.039% | VDD 0.724%, VSS 0.728% | sign-off ir, runs/grade_125mhz_grid.rst |
+| Trace of the top's drop against sign-off's voltage file | within 5% | | VDD +0.4%, VSS +0.6% | `make grade-supply-trace` |
+| Strap and via current density at 1.25 x peak | under 70% of the DC limit | 24.3% | 41.8% | `make current-density` |
+| Power over the peak window, at 8.0 ns | heavier of accumulation and March B | accumulation: 54.7 mW (March B 20.9 mW) | accumulation: 226.4 mW (March B 91.0 mW) | sign-off power, `make power-window` |
+| DRC, LVS, antennas, routing | no marker | clean; all 862 rules in a run of their own | clean; 590 rules under the release bars, all 862 in a run of their own | sign-off drc, lvs, antenna, routing; `make signoff-partition-drc` |
+| Stricter antenna deck (diodes only) | no marker | | clean | runs/strict_antenna.rst |
 | March B, TAP, boundary scan on the final netlist | pass | pass | pass | sign-off gatesim |
 | Scan shift through every chain; no control output unknown after reset | pass, each bad netlist failing | 4 chains; 9 outputs known | 18 chains; 11 outputs known | `make scan-shift`, `make reset-x` |
 | Throughput, hit landing | 15,500 hits per 1,000 cycles; 18 cycles | | 15,917; 16 at worst | bench at `+period_ns=8.0` |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30, 20 of 20 | 100%; 29 of 30, 17 of 20 | sign-off coverage, mutants |
-| Cells | 32,000 and 24,000 planned | 15,595 synthesized | 5,255 of its own synthesized | sign-off size |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 27 of 30, 20 of 20 | 100%; 29 of 30, 18 of 20 | sign-off coverage, mutants |
+| Cells | 32,000 and 24,000 planned | 15,595 synthesized | 5,262 of its own synthesized | sign-off size |
 
-The whole runs' verdict lines:
+The run's verdict lines:
 
-    SIGNOFF PASS lane_partition_125mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS meltwater_125mhz: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS lane_partition_125mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    partition drc with the extra rules: pass, ran 862 KLayout rules
+    SIGNOFF PASS meltwater_125mhz: 31 passed; not applicable: frozen, rebuilt, faults
+    signoff: 18 passed, 0 failed
 
-The project's checks above were run one at a time on the grade's build, not
-as one `make grade-signoff`. Their bad inputs failed as they must (the SRAM
-clock lead's, flat timing's, current density's, the supply trace's, scan
-shift's, four-state reset's, the hand-off SDC check's and the map check's).
-`make grade-handoff` collected 20 files a level, with the hand-off SDC check
-at 69 of 69 and manifests naming the grade, commit `94fad61` with a clean
-work tree, and the Liberty revision 0.1.4. The power window (`make
-power-window`, its script now keeping the grade's period in the workload's
-name) found full-rate accumulation the heavier workload at both levels:
-226.43 mW at the top and 54.77 mW in a partition, against 91.30 and
-21.04 mW for March B, and its bad input failed. The trace of the top's supply drop (`make grade-supply-trace`) sums to -5.5%
-of sign-off's voltage file on the whole run's files, past its 5% tolerance,
-and stands in `signoff/pending` too.
+Nothing stands in `signoff/pending`. The whole runs' figures agree with
+`runs/signoff.csv`, whose rows for both levels were renewed on this layout
+by `--record` runs of the checks that the layout moves. Its bench rows are
+those of the earlier whole runs of commit `d978428`'s layout, which the
+layout does not move.
+
+The grade's mutants leave the survivors of release 1.1's draw, under the
+numbers that the grade's RTL gives them (runs/mutant_survivors.rst). In the
+partition, judged by the top's testbench as a release asks: 16
+(`u_parser.place[153]` stuck at 0 in one term, killed by the partition's
+`test=random`, seed 1), 22 (`!table_next` stuck at 1, proved equal) and 25
+(`operation_end` stuck at 1 in the logic of `status_busy`, killed by every
+run of the partition's testbench). At the top: 8 (the test enable of bank
+0's read gate in partition 3 inverted, equal by reasoning, not proved), 97
+(the BIST controller's idle address, proved equal) and 98 (the reset
+synchronizer's second stage never reset, killed by the partition's
+testbench). Sign-off set mutant 105 of the top's control draw aside by its
+own rule and drew another.
+
+A first release run, of commit `c1ca70d` on the same layout, passed 16 of
+its 18 steps. The top's record check failed on its cell area and excepted
+endpoints, which `runs/signoff.csv` still held from commit `d978428`'s
+layout, and the SRAM clock lead's bad input changed nothing, because it
+named bank 0's branch buffer by its old size. Commit `99ad570` mended the
+bad input, and commit `e1dd33a` renewed the grade's rows of the file. A
+second release run, of commit `e1dd33a`, had passed the partition's whole
+sign-off and its extra-rule DRC when its machine was shut down, and did not
+end. The release run above was then made on commit `75bf5c3`, which adds
+only a run record to `e1dd33a`. The run records of the grade are
+runs/grade_125mhz_carry_loop.rst, runs/grade_125mhz_sram_lead.rst,
+runs/grade_125mhz_top.rst, runs/grade_125mhz_grid.rst and
+runs/grade_125mhz_release.rst, which holds the release run's check lines.
 
 ## Release 1.1
 
@@ -301,10 +333,11 @@ written again with 0.1.4, and the project's own timing brought to sign-off's
 reference registers (runs/library_update.rst, section Own timing against
 sign-off).
 
-Open: release 1.1 is made, and nothing of it is open. The 125 MHz grade's
-SRAM clock lead of banks 2 and 3 and the trace of its top's supply drop
-stand in `signoff/pending`, and its release run is not made (section
-Release 1.2).
+Closed as well: the 125 MHz speed grade, release 1.2, from synthesis to its
+release run, with the SRAM branches of its partition inside their window and
+the trace of its top's supply drop within 5% of sign-off's voltage file.
+
+Open: releases 1.1 and 1.2 are made, and nothing of them is open.
 
 Not checked, or only in part:
 
@@ -324,7 +357,17 @@ Not checked, or only in part:
   undefined, as IEEE 1149.1 allows; sign-off lists those crossings as
   "other", which it does not verify.
 * The stricter antenna deck is run by hand on the top's GDS, not as a step of
-  `make signoff` (runs/strict_antenna.rst), last on release 1.1's GDS.
+  `make signoff` (runs/strict_antenna.rst), last on the 125 MHz grade's GDS
+  (no marker).
+* The grade's SRAM branches are chosen on the tree stage's estimate, which
+  read the leads of banks 2 and 3 0.05 ns longer than the routed check. They
+  sit 0.068 ns inside the window's lower edge (runs/grade_125mhz_sram_lead.rst).
+* The supply trace shares a via array's cuts among the solver's rows by an
+  estimate, and prices slanted segments into cell pins as the voltage file
+  does, which was read off the files and not from the solver
+  (runs/grade_125mhz_grid.rst).
+* Sign-off's DRC does not check layer density at either level (its note
+  "density was not checked"); density and fill stand for the chip's DRC.
 * The IDCODE manufacturer field is left 0 for the integrator.
 * The project's own slow-corner timing (flat timing, `make library-update`)
   reads the router's extraction, which gives 2.6% more capacitance than
