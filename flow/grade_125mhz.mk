@@ -51,7 +51,7 @@ GRADE_VARS = PARTITION=$(GRADE_PARTITION) PARTITION_SDC=$(GRADE_CONSTRAINTS)/lan
   SIM_ROOT=$(GRADE)/sims SIM_BUILD=grade_125mhz
 
 .PHONY: grade-rtl grade grade-stages grade-build grade-signoff grade-handoff ci-grade-lock grade-supply-trace \
-  grade-supply-trace-faults
+  grade-supply-trace-faults grade-repair-census grade-repair-census-faults
 
 # the RTL with the grade's patches, each file rewritten only when it differs
 $(GRADE)/rtl/inputs.sha256: $(GRADE_RELEASE_RTL) $(GRADE_PATCHES) FORCE
@@ -80,7 +80,8 @@ grade-stages: grade-rtl
 # the grade's whole sign-off and every project check on it
 grade-signoff: grade-rtl
 	$(MAKE) --no-print-directory signoff $(GRADE_VARS) \
-	  SIGNOFF_STEPS="grade-build $(filter-out signoff-build,$(SIGNOFF_STEPS)) grade-supply-trace grade-supply-trace-faults"
+	  SIGNOFF_STEPS="grade-build $(filter-out signoff-build,$(SIGNOFF_STEPS)) grade-supply-trace grade-supply-trace-faults \
+	  grade-repair-census grade-repair-census-faults"
 grade-handoff: grade-rtl
 	$(MAKE) --no-print-directory handoff $(GRADE_VARS)
 
@@ -121,6 +122,38 @@ grade-supply-trace-faults:
 	  sed "s|^|$$name: |" $$out/failed.log; \
 	done; \
 	test $$found -gt 0 || { echo "no bad input under tests/cases/supply_trace"; exit 1; }
+
+# The top's repair cells by kind, with the top's own power from sign-off's
+# table of the same layout. The grade's goal is 3,400 repair cells at most.
+GRADE_CENSUS := $(GRADE)/repair_census
+GRADE_CENSUS_DEF ?= $(GRADE)/meltwater/final/final.def
+GRADE_CENSUS_POWER ?= build/signoff/meltwater_125mhz/power/instances.tsv
+GRADE_CENSUS_AT_MOST := 3400
+# $(call repair_census,def)
+repair_census = $(PYTHON) scripts/repair_census.py --def $1 --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  --lef $(GRADE)/lane_partition/views/lane_partition.lef --at-most $(GRADE_CENSUS_AT_MOST)
+grade-repair-census:
+	@mkdir -p $(GRADE_CENSUS)
+	$(call repair_census,$(GRADE_CENSUS_DEF)) --power $(GRADE_CENSUS_POWER) > $(GRADE_CENSUS)/census.txt 2>&1; \
+	  status=$$?; cat $(GRADE_CENSUS)/census.txt; test $$status -eq 0
+
+# Each awk script edits a copy of the final DEF, and the census must fail
+# with the message of its '# fails:' line.
+grade-repair-census-faults:
+	@rm -rf $(GRADE_CENSUS)/faults; found=0; \
+	for fault in tests/cases/repair_census/*.awk; do \
+	  found=$$((found + 1)); name=$$(basename $$fault .awk); out=$(GRADE_CENSUS)/faults/$$name; mkdir -p $$out; \
+	  expected=$$(sed -n 's/^# fails: //p' $$fault); \
+	  test -n "$$expected" || { echo "$$fault: no '# fails:' line"; exit 1; }; \
+	  awk -f $$fault $(GRADE_CENSUS_DEF) > $$out/final.def; \
+	  if cmp -s $$out/final.def $(GRADE_CENSUS_DEF); then echo "$$fault: changes nothing"; exit 1; fi; \
+	  if $(call repair_census,$$out/final.def) > $$out/run.log 2>&1; then \
+	    echo "$$fault: passed, '$$expected' expected to fail"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$expected" $$out/run.log > $$out/failed.log || { echo "$$fault: '$$expected' did not fail"; tail -5 $$out/run.log; exit 1; }; \
+	  sed "s|^|$$name: |" $$out/failed.log; \
+	done; \
+	test $$found -gt 0 || { echo "no bad input under tests/cases/repair_census"; exit 1; }
 
 # the locked limits of the grade's configurations
 ci-grade-lock:
