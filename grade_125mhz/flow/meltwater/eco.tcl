@@ -21,6 +21,7 @@ if {$corner eq "slow"} {
   load_stage eco_slow
 }
 source flow/common/cut_resistance.tcl
+skip_noise_cures
 set_propagated_clock [all_clocks]
 set reports $results/reports
 file mkdir $reports
@@ -83,9 +84,9 @@ set ::tightened_pins [dict create]
 # database with scan_en free, as the release flow's stage does. At 8.0 ns the
 # slow pass aims at the grade's setup goal, with 12% on the wires near its
 # target for sign-off's 1.12 times the extracted capacitance there. The fast
-# pass holds a margin for sign-off's reading of that corner, which sees 0.88
-# times the capacitance. A second round takes the buffers that the first one
-# added.
+# pass aims at the hold goal of 0.09 ns plus sign-off's largest shortfall
+# against these sessions, 0.022 ns, rounded up. A second round takes the
+# buffers that the first one added.
 # The fast pass keeps the boundary-scan paths at the ports as they are
 # (scan_port_paths.tcl), and the slow one may size them for setup.
 source grade_125mhz/flow/meltwater/scan_port_paths.tcl
@@ -94,7 +95,7 @@ if {$corner eq "fast"} {
   keep_scan_port_paths
 }
 set setup_margin [dict get {slow 0.15 fast 0.0} $corner]
-set hold_margin [dict get {slow 0.0 fast 0.20} $corner]
+set hold_margin [dict get {slow 0.0 fast 0.115} $corner]
 set wire_share [dict get {slow 0.12 fast 0.0} $corner]
 tighten_load_limits 0.15
 unset_case_analysis [get_ports scan_en]

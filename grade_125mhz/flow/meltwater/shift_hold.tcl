@@ -30,6 +30,8 @@ if {$corner eq "slow"} {
   load_stage $::env(STAGE)_shift_slow
 }
 source flow/common/cut_resistance.tcl
+source $::env(SHARE_REPAIR)
+skip_noise_cures
 
 if {$::env(STAGE) eq "cts"} {
   estimate_parasitics -placement
@@ -54,15 +56,12 @@ if {$::env(STAGE) eq "cts"} {
   detailed_placement -max_displacement $max_displacement
   check_placement
 } else {
-  # Sign-off reads the slow corner with 1.12 times the extracted capacitance
-  # and the fast one with 0.88, and the grade's goal is +0.09 ns of hold.
-  # The repair can't delay a kept capture and would stop there, so those
-  # hold checks wait for a second round, in which only the net into each
-  # capture flop is free, to spare its setup in the functional mode. Sign-off
-  # read these captures from 0.056 ns better to 0.022 ns worse than this
-  # session did.
-  source $::env(SHARE_REPAIR)
-  set hold_margin [dict get {slow 0.40 fast 0.25} $corner]
+  # Both passes aim at the hold goal of 0.09 ns plus sign-off's largest
+  # shortfall against these sessions, 0.022 ns, rounded up. The repair can't
+  # delay a kept capture and would stop there, so those hold checks wait for
+  # a second round, in which only the net into each capture flop is free, to
+  # spare its setup in the functional mode.
+  set hold_margin 0.115
   set wire_share [dict get {slow 0.12 fast 0.0} $corner]
   set_false_path -hold -to $::scan_port_captures
   repair_on_extracted_wires_with_share 0.0 $hold_margin $wire_share -skip_design
@@ -72,15 +71,15 @@ if {$::env(STAGE) eq "cts"} {
   }
 
   # Hold delay on a capture costs its functional setup at the slow corner
-  # about 2.5 times over, and those paths have only a few tenths of a ns. The
-  # second round therefore aims just over the goal with sign-off's deviation,
-  # and with buffers, whose steps are finer than the delay cells'. At 0.14 ns
-  # with delay cells it gave lane2_data[21]'s capture a sg13g2_dlygate4sd1_1
-  # (0.385 ns slow), which left +0.070 ns of functional setup, and
-  # readout_ready's capture, at 0.129 ns of hold, a buffer that left +0.022 ns.
+  # about 2.5 times over, and those paths have only a few tenths of a ns, so
+  # the second round uses buffers, whose steps are finer than the delay
+  # cells'. At 0.14 ns with delay cells it gave lane2_data[21]'s capture a
+  # sg13g2_dlygate4sd1_1 (0.385 ns slow), which left +0.070 ns of functional
+  # setup. At 0.12 ns, readout_ready's capture, read here just under the aim,
+  # took a buffer that left it +0.023 ns.
   set delay_cells [get_lib_cells sg13g2_dlygate*]
   set_dont_use $delay_cells
-  repair_on_extracted_wires_with_share 0.0 0.12 $wire_share -skip_design
+  repair_on_extracted_wires_with_share 0.0 $hold_margin $wire_share -skip_design
   unset_dont_use $delay_cells
 }
 report_worst_slack -min
