@@ -173,6 +173,11 @@ min = 0.10
 figure = "hold_slack_ns"
 min = 0.09
 
+# the top's cells, repairs included, after the recovery of release 1.3
+[[goal]]
+figure = "cell_area_um2"
+max = 165000
+
 [files]
 synth = "build/grade_125mhz/meltwater/synth/netlist.v"
 def = "build/grade_125mhz/meltwater/final/final.def"
