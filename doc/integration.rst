@@ -78,8 +78,8 @@ the chip's top owner:
   ``u_readout_merge`` and ``u_register_file``, and 1,930 for hold, mostly on
   scan-chain hops and the scan enable (runs/grade_125mhz_top.rst, section Where the repairs sit).
   They raise the top's own power over release 1.1's. The power over the
-  grade's peak window, its IR drop and the current density are in the
-  README's Release 1.2 section, from the grade's release run.
+  grade's peak window, its IR drop and the current density are in
+  Meltwater-SFE releases, section Release 1.2, from the grade's release run.
 * readout_ready's boundary-scan capture is the top's worst setup path
   (+0.138 ns against the goal of +0.10 ns), because its input budget counts
   from the top tree's latency at the reference register. A later change to

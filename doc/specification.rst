@@ -957,8 +957,8 @@ The RTL is frozen at commit ``ab5091e``, with ``DECODE_WIDTH`` = 4, and both
 outlines are fixed at that point: ``lane_partition`` at 909.6 x 1,315.44 um
 (344 rows, re-derived from the first outline of 348 rows when the locked
 limits bounded the die area) and ``meltwater`` at 3,798.24 x 1,519.30 um. A later change to the RTL needs a
-reason from a report, a review or a failing test, and is listed with it in the
-README.
+reason from a report, a review or a failing test, and is listed with it in
+Meltwater-SFE releases, section RTL freeze.
 
 One change followed the freeze: the TAP gained the boundary-scan register,
 the EXTEST and SAMPLE/PRELOAD instructions and ``tdo_en`` (Interface, section

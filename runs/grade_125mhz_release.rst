@@ -4,7 +4,7 @@ Release run of the 125 MHz grade
 Run ``release-1.2`` of the runs table: ``make -j3 grade-signoff
 SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4`` from a clean checkout of commit
 ``75bf5c3``, on 2026-12-21 from 22:19 to 23:35 UTC. It ended with ``signoff:
-18 passed, 0 failed``. The figures are in the README, section Release 1.2.
+18 passed, 0 failed``. The figures are in Meltwater-SFE releases, section Release 1.2.
 The lines below are the check lines of the run's log with their notes, as
 ``grep -E '^(PASS|FAIL|N/A|SIGNOFF| +note)'`` takes them from each whole
 sign-off's part of the log, with the checkout's build folder written as

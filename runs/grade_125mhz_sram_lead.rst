@@ -239,4 +239,5 @@ under the window's centre and 0.068 ns inside its lower edge.
      - +0.120 ns
 
 The ``grade-sram-clock-lead`` row has left ``signoff/pending``. The
-partition's figures of record are those of the release run in the README.
+partition's figures of record are those of the release run in Meltwater-SFE
+releases, section Release 1.2.

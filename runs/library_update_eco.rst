@@ -122,7 +122,7 @@ met: ``SIGNOFF PASS lane_partition_library_update`` (30 checks, report of
 checks, report of 07:14 UTC), recorded in ``runs/signoff.csv``. The clean
 release run of commit ``4ab6a15`` rebuilt the same final DEFs (sha256
 ``098e9133`` and ``c9c8f12e``) and passed both again with the release bars,
-its record check included (README, section Release 1.1).
+its record check included (Meltwater-SFE releases, section Release 1.1).
 
 .. code-block:: text
 

@@ -1,0 +1,337 @@
+Meltwater-SFE releases
+======================
+
+A release of Meltwater-SFE is a commit on which a release run from a clean
+checkout passed every step: the build of both levels, their whole sign-offs
+with the release bars (``SIGNOFF_RUN_FLAGS="--release -j 8"``), every project
+check with its bad inputs, and the hand-off. A release is
+named by its commit. The tags ``v1.0``, ``v1.1`` and ``v1.2`` mark the same
+commits, but a checkout made from the landed main may hold no tags. Release
+1.1 is the headline release of the README, release 1.2 is the 125 MHz speed
+grade, and release 1.3 is in progress and not yet signed off.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - ``core_clk``
+     - Sign-off configurations
+     - Release run
+   * - 1.0
+     - ``8caf2fd``
+     - 8.51 ns
+     - ``lane_partition``, ``meltwater``
+     - ``release-1.0``, 2026-12-20, 108 minutes, 16 of 16 steps
+   * - 1.1
+     - ``4ab6a15``
+     - 8.51 ns
+     - ``lane_partition_library_update``, ``meltwater_library_update``
+     - ``release-1.1``, 2026-12-21 from 07:22 UTC, 124 minutes, 16 of 16
+       steps
+   * - 1.2
+     - ``75bf5c3``
+     - 8.0 ns
+     - ``lane_partition_125mhz``, ``meltwater_125mhz``
+     - ``release-1.2``, 2026-12-21 from 22:19 UTC, 76 minutes, 18 of 18
+       steps
+   * - 1.3
+     - in progress, not yet signed off
+     -
+     -
+     -
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ab5091e``, and both outlines are fixed:
+``lane_partition`` at 909.6 x 1,315.44 um (344 rows, where the first outline
+had 348) and ``meltwater`` at 3,798.24 x 1,519.30 um (Specification, section
+Floorplan). A later RTL change needs a reason from a report, a review or a
+failing test. The changes since the freeze are these.
+
+.. list-table:: RTL changes since the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The TAP gains a 290-cell boundary-scan register, EXTEST and
+       SAMPLE/PRELOAD, and ``tdo_en`` (top only)
+     - without them it was not an IEEE 1149.1 TAP (Design review, row F3)
+
+The 125 MHz grade applies its own RTL patch to a copy of the RTL, which
+splits the parser's table clock gate into 40 gates (Integration notes,
+section Speed grade at 125 MHz).
+
+
+Release 1.2: the 125 MHz speed grade
+------------------------------------
+
+The grade runs ``core_clk`` at 8.0 ns and is a new layout of both levels from
+synthesis on release 1.1's floorplan (Specification, section Speed grade at
+125 MHz, Integration notes, section Speed grade at 125 MHz, pictures in
+`runs/grade_125mhz_top.png <../runs/grade_125mhz_top.png>`__ and
+`runs/grade_125mhz_partition.png <../runs/grade_125mhz_partition.png>`__).
+Release 1.2 is commit ``75bf5c3``, tagged ``v1.2``. It was made by a run of
+
+.. code-block:: text
+
+   make -j3 grade-signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4
+
+from a clean checkout, on 2026-12-21 from 22:19 UTC, in 76 minutes. It built
+both levels of the grade from synthesis to GDS and their views, ran both
+whole sign-offs of ``lane_partition_125mhz`` and ``meltwater_125mhz`` with the
+release bars, every project check with its bad inputs, the trace of the top's
+supply drop, and ``make grade-handoff``, passing all 18 of its steps, and
+ended with ``signoff: 18 passed, 0 failed``. The release is rebuilt by
+checking out ``75bf5c3`` and running the same command.
+
+In a second clean checkout of the same commit, ``make signoff-build`` rebuilt
+release 1.1 to its final DEF sha256 ``098e9133`` and ``c9c8f12e``. The
+grade's layout is the same as that of the runs before: final DEF sha256
+``cf41d3db`` (partition) and ``d27da7d0`` (top). ``make grade-handoff``
+collected 20 files a level, with manifests naming commit ``75bf5c3`` and no
+changed path, and its SDC check passed 69 of 69. The top's DRC with all 862
+rules ran on the release run's GDS in a run of its own (``signoff run
+signoff/meltwater_125mhz.toml --only drc -j 4``, 2026-12-21 from 22:24 UTC,
+128 minutes), with no marker and the note that density was not checked.
+
+.. list-table:: Release 1.2, run ``release-1.2`` of commit ``75bf5c3``
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - ``lane_partition``
+     - ``meltwater``
+     - Run
+   * - Setup slack, slow corner, 5% OCV
+     - goal +0.10 ns
+     - +0.315 ns
+     - +0.138 ns (readout_ready's boundary-scan capture)
+     - sign-off slack, goals
+   * - Hold slack, every corner
+     - goal +0.09 ns
+     - +0.120 ns (shift, fast)
+     - +0.102 ns (shift, fast)
+     - sign-off slack, goals
+   * - Flat timing
+     - goal +0.10 ns setup, positive hold
+     -
+     - setup +0.218 ns func, +0.341 ns shift; hold +0.091 ns (shift, fast)
+     - ``make flat-timing``
+   * - SRAM clock lead, slow
+     - 0.6 to 0.8 ns
+     - 0.710, 0.692, 0.668, 0.669 ns (banks 0 to 3)
+     -
+     - ``make sram-clock-lead``
+   * - Clock slew at registers, typical
+     - at most 150 ps
+     - 82 ps
+     - 79 ps
+     - sign-off clocks
+   * - Static IR drop at 1.0 x peak
+     - 0.64% partition, 0.96% top
+     - 0.039%
+     - VDD 0.724%, VSS 0.728%
+     - sign-off ir, `runs/grade_125mhz_grid.rst
+       <../runs/grade_125mhz_grid.rst>`__
+   * - Trace of the top's drop against sign-off's voltage file
+     - within 5%
+     -
+     - VDD +0.4%, VSS +0.6%
+     - ``make grade-supply-trace``
+   * - Strap and via current density at 1.25 x peak
+     - under 70% of the DC limit
+     - 24.3%
+     - 41.8%
+     - ``make current-density``
+   * - Power over the peak window, at 8.0 ns
+     - heavier of accumulation and March B
+     - accumulation: 54.7 mW (March B 20.9 mW)
+     - accumulation: 226.4 mW (March B 91.0 mW)
+     - sign-off power, ``make power-window``
+   * - DRC, LVS, antennas, routing
+     - no marker
+     - clean; all 862 rules in a run of their own
+     - clean; 590 rules under the release bars, all 862 in a run of their own
+     - sign-off drc, lvs, antenna, routing; ``make signoff-partition-drc``
+   * - Stricter antenna deck (diodes only)
+     - no marker
+     -
+     - clean
+     - `runs/strict_antenna.rst <../runs/strict_antenna.rst>`__
+   * - March B, TAP, boundary scan on the final netlist
+     - pass
+     - pass
+     - pass
+     - sign-off gatesim
+   * - Scan shift through every chain; no control output unknown after reset
+     - pass, each bad netlist failing
+     - 4 chains; 9 outputs known
+     - 18 chains; 11 outputs known
+     - ``make scan-shift``, ``make reset-x``
+   * - Throughput, hit landing
+     - 15,500 hits per 1,000 cycles; 18 cycles
+     -
+     - 15,917; 16 at worst
+     - bench at ``+period_ns=8.0``
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 100% lines and branches; 27 of 30, 20 of 20
+     - 100%; 29 of 30, 18 of 20
+     - sign-off coverage, mutants
+   * - Cells
+     - 32,000 and 24,000 planned
+     - 15,595 synthesized
+     - 5,262 of its own synthesized
+     - sign-off size
+
+The run's verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane_partition_125mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   partition drc with the extra rules: pass, ran 862 KLayout rules
+   SIGNOFF PASS meltwater_125mhz: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: 18 passed, 0 failed
+
+Nothing stands in ``signoff/pending``. The whole runs' figures agree with
+``runs/signoff.csv``, whose rows for both levels were renewed on this layout
+by ``--record`` runs of the checks that the layout moves (commit
+``e1dd33a``, among them the top's cell area of 206,838 um2). Its bench rows
+are those of the earlier whole runs of commit ``d978428``'s layout, which the
+layout does not move. A census of the top's final database on the same
+layout finds 6,782 repair cells, all in the strip under the partitions
+(`runs/grade_125mhz_top.rst <../runs/grade_125mhz_top.rst>`__, section Where
+the repairs sit).
+
+The grade's mutants leave the survivors of release 1.1's draw, under the
+numbers that the grade's RTL gives them (`runs/mutant_survivors.rst
+<../runs/mutant_survivors.rst>`__). In the partition, judged by the top's
+testbench as a release asks, the survivors are 16 (``u_parser.place[153]``
+stuck at 0 in one term, killed by the partition's ``test=random``, seed 1),
+22 (``!table_next`` stuck at 1, proved equal) and 25 (``operation_end`` stuck
+at 1 in the logic of ``status_busy``, killed by every run of the partition's
+testbench). At the top they are 8 (the test enable of bank 0's read gate in
+partition 3 inverted, equal by reasoning, not proved), 97 (the BIST
+controller's idle address, proved equal) and 98 (the reset synchronizer's
+second stage never reset, killed by the partition's testbench). Sign-off set
+mutant 105 of the top's control draw aside by its own rule and drew another.
+
+A first release run, of commit ``c1ca70d`` on the same layout, passed 16 of
+its 18 steps. The top's record check failed on its cell area and excepted
+endpoints, which ``runs/signoff.csv`` still held from commit ``d978428``'s
+layout, and the SRAM clock lead's bad input changed nothing, because it
+named bank 0's branch buffer by its old size. Commit ``99ad570`` mended the
+bad input, and commit ``e1dd33a`` renewed the grade's rows of the file. A
+second release run, of commit ``e1dd33a``, had passed the partition's whole
+sign-off and its extra-rule DRC when its machine was shut down, and did not
+end. The release run above was then made on commit ``75bf5c3``, which adds
+only a run record to ``e1dd33a``.
+
+The run records of the grade are these:
+
+* `runs/grade_125mhz_carry_loop.rst <../runs/grade_125mhz_carry_loop.rst>`__
+* `runs/grade_125mhz_sram_lead.rst <../runs/grade_125mhz_sram_lead.rst>`__
+* `runs/grade_125mhz_top.rst <../runs/grade_125mhz_top.rst>`__
+* `runs/grade_125mhz_grid.rst <../runs/grade_125mhz_grid.rst>`__
+* `runs/grade_125mhz_release.rst <../runs/grade_125mhz_release.rst>`__,
+  which holds the release run's check lines
+
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``4ab6a15``, tagged ``v1.1``. It is release 1.0's
+layout of both levels, timed with the kit's standard-cell Liberty, revision
+0.1.4, in place of the flow platform's copy, revision 0.1.3, and repaired for
+it by an ECO on each level's final database (``eco/``, run record
+`runs/library_update_eco.rst <../runs/library_update_eco.rst>`__). The ECO
+changes sizes and buffers only, keeps ports, logic, pins, pin order, outline
+and clock trees, and moves 54 logic cells of the partition along their rows.
+Every other cell stays where release 1.0 put it. It was made by a run of
+
+.. code-block:: text
+
+   make -j3 signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4
+
+from a clean checkout, on 2026-12-21 from 07:22 UTC, in 124 minutes. It
+rebuilt release 1.0 to GDS, applied both ECOs and wrote the updated views,
+ran both whole sign-offs of release 1.1's configurations with the release
+bars, every project check with its bad inputs on the updated design, and
+``make handoff``, passing all 16 of its steps, and ended with ``signoff: 16
+passed, 0 failed``. ``make ci`` passes on the same commit. ``make signoff``
+keeps rebuilding and signing off release 1.1, and in a clean checkout of
+``75bf5c3`` its build (``make signoff-build``) gave the same final DEF sha256
+``098e9133`` and ``c9c8f12e``.
+
+.. list-table:: Release 1.1, run ``release-1.1`` of commit ``4ab6a15``
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - release 1.0 rebuilt from the clean checkout
+     - final DEF sha256 ``9e99762b`` (``lane_partition``) and ``fb710e6f``
+       (``meltwater``), those of release 1.0
+   * - both ECOs and the updated views
+     - final DEF sha256 ``098e9133`` and ``c9c8f12e``, the same as the whole
+       runs in ``runs/signoff.csv``; every timing view from revision 0.1.4,
+       one corner a session
+   * - whole sign-off of ``lane_partition_library_update``, ``--release``
+     - ``SIGNOFF PASS``, 31 checks, record check included; setup +0.352 ns,
+       hold +0.110 ns; frozen: 157 cells added, 83 resized, 54 moved, 1,670
+       nets rerouted
+   * - the partition's DRC without the release bars
+     - 862 rules including the extra ones, no marker
+   * - whole sign-off of ``meltwater_library_update``, ``--release``
+     - ``SIGNOFF PASS``, 32 checks; setup +0.282 ns, hold +0.109 ns; frozen:
+       347 cells added, 1 resized, none moved, 1,456 nets rerouted
+   * - SRAM clock lead, flat timing, current density, power window, each
+       with its bad inputs
+     - pass
+   * - scan shift and four-state reset of both final netlists, with their
+       bad netlists
+     - pass: 4 and 18 chains give the pattern back, 9 and 11 control outputs
+       known after reset, every bad netlist fails
+   * - ``make handoff``, the hand-off SDC check and the map check with their
+       bad inputs
+     - pass; the hand-off SDC check 69 of 69; each manifest lists 20 files,
+       commit ``4ab6a15``, work tree clean, Liberty revision 0.1.4, the ECO
+       and release 1.0's final DEF
+
+The run's verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane_partition_library_update: 31 passed; not applicable: rebuilt, levels, faults
+   partition drc with the extra rules: pass, ran 862 KLayout rules; markers in build/signoff/lane_partition_library_update.drc/drc
+   SIGNOFF PASS meltwater_library_update: 32 passed; not applicable: rebuilt, faults
+   handoff-sdc-check: 69 passed, 0 failed
+   signoff: 16 passed, 0 failed
+
+Both manifests name the cell Liberty revision 0.1.4, the ECO and release
+1.0's final layout it started from. Nothing stands in ``signoff/pending``.
+The figures of release 1.1 are those of the README, section Targets and
+results of release 1.1.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``8caf2fd``, tagged ``v1.0``, signed off with the flow
+platform's cell Liberty, revision 0.1.3, by a clean ``make signoff`` with the
+release bars on 2026-12-20 (16 of 16 steps, 108 minutes), a run of
+
+.. code-block:: text
+
+   make -j3 signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4
+
+from 23:50 UTC. The verdicts were
+``SIGNOFF PASS lane_partition`` (30 checks) and ``SIGNOFF PASS meltwater``
+(31 checks), with setup +0.217 and +0.297 ns, hold +0.111 and +0.105 ns, and
+final DEF sha256 ``9e99762b`` and ``fb710e6f``. Its configurations,
+``signoff/lane_partition.toml`` and ``signoff/meltwater.toml``, stay in the
+repository, and continuous integration runs their lock, design and testbench
+checks. ``make signoff`` still rebuilds release 1.0's databases, which both
+ECOs start from.
