@@ -51,7 +51,7 @@ GRADE_VARS = PARTITION=$(GRADE_PARTITION) PARTITION_SDC=$(GRADE_CONSTRAINTS)/lan
   SIM_ROOT=$(GRADE)/sims SIM_BUILD=grade_125mhz
 
 .PHONY: grade-rtl grade grade-stages grade-build grade-signoff grade-handoff ci-grade-lock grade-supply-trace \
-  grade-supply-trace-faults grade-repair-census grade-repair-census-faults
+  grade-supply-trace-faults grade-repair-census grade-repair-census-faults grade-repair-picture
 
 # the RTL with the grade's patches, each file rewritten only when it differs
 $(GRADE)/rtl/inputs.sha256: $(GRADE_RELEASE_RTL) $(GRADE_PATCHES) FORCE
@@ -136,6 +136,12 @@ grade-repair-census:
 	@mkdir -p $(GRADE_CENSUS)
 	$(call repair_census,$(GRADE_CENSUS_DEF)) --power $(GRADE_CENSUS_POWER) > $(GRADE_CENSUS)/census.txt 2>&1; \
 	  status=$$?; cat $(GRADE_CENSUS)/census.txt; test $$status -eq 0
+
+# the strip with its repair cells marked, for the grade's records
+GRADE_REPAIR_PICTURE ?= runs/grade_125mhz_repairs_1.3.png
+grade-repair-picture:
+	$(PYTHON) scripts/repair_picture.py --def $(GRADE_CENSUS_DEF) --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --lef $(GRADE)/lane_partition/views/lane_partition.lef --image $(GRADE_REPAIR_PICTURE)
 
 # Each awk script edits a copy of the final DEF, and the census must fail
 # with the message of its '# fails:' line.

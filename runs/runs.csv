@@ -61,7 +61,7 @@ partition-whole-7,15521,whole sign-off with extra rules (SIGNOFF PASS),0.217 (si
 top-whole-7,5259,whole sign-off with cuts between straps and tightened load limits (SIGNOFF PASS),0.297 (sign-off),0.00,0.418 (flow),,0.105,0,0,132484,strip_cuts.rst
 library-update-1,64466,timing with Liberty 0.1.4 on the final layouts (no layout change),-0.067 (partition func slow; 0.104 with 0.1.3),0.00,,,0.021 (top shift fast),,,,library_update.rst
 strict-antenna-top-2,5259,stricter antenna deck on the final top GDS (one-off),,,,,,,0 (12 min),,strict_antenna.rst
-release-1.0,64466,clean make signoff of 8caf2fd with --release (16 of 16 steps; SIGNOFF PASS at both levels),0.217 partition / 0.297 top (sign-off),0.00,,,0.111 / 0.105,0,0,,README.md (Release 1.0)
+release-1.0,64466,clean make signoff of 8caf2fd with --release (16 of 16 steps; SIGNOFF PASS at both levels),0.217 partition / 0.297 top (sign-off),0.00,,,0.111 / 0.105,0,0,,doc/releases.rst (Release 1.0)
 library-update-2,64466,timing with Liberty 0.1.4 on release 1.0's layouts with the parasitics read before the constraints (no layout change),-0.067 (partition func slow; 0.104 with 0.1.3),0.00,,,0.090 (top shift fast),,,,library_update.rst
 partition-lu-before,15521,sign-off slack with Liberty 0.1.4 on release 1.0's partition (before the ECO),0.046 (sign-off),0.00,,,0.093,,,293120,library_update_eco.rst
 top-lu-before,5259,sign-off slack with Liberty 0.1.4 on release 1.0's top and 0.1.4 views of its partition (partition minimum period -0.074 ns),0.260 (sign-off),0.00,,,0.094,,,132484,library_update_eco.rst
@@ -78,7 +78,7 @@ top-eco-5,5259,ECO scan shift then functional (hold margins 0.17 and 0.12 ns),0.
 partition-whole-lu,15521,whole sign-off of the library update (SIGNOFF PASS),0.352 (sign-off),0.00,,,0.110,0,0,294626,library_update_eco.rst
 top-whole-lu,5259,whole sign-off of the library update (SIGNOFF PASS),0.282 (sign-off),0.00,,,0.109,0,0,135694,library_update_eco.rst
 strict-antenna-top-3,5259,stricter antenna deck on release 1.1's top GDS (one-off),,,,,,,0 (16 min),,strict_antenna.rst
-release-1.1,64466,clean make signoff of 4ab6a15 with --release (16 of 16 steps; SIGNOFF PASS at both library update configurations),0.352 partition / 0.282 top (sign-off),0.00,,,0.110 / 0.109,0,0,,README.md (Release 1.1)
+release-1.1,64466,clean make signoff of 4ab6a15 with --release (16 of 16 steps; SIGNOFF PASS at both library update configurations),0.352 partition / 0.282 top (sign-off),0.00,,,0.110 / 0.109,0,0,,doc/releases.rst (Release 1.1)
 grade-part-place-1,15521,placement of release 1.1's RTL at 8.0 ns with the table gate's lead modelled at 1.0 ns,-1.517 (table enable -1.303),,,,,,,,grade_125mhz_carry_loop.rst
 grade-part-place-2,15595,placement with the 40 split table gates modelled at 0.45 ns,+0.068 (table enable),,,,,,,,grade_125mhz_carry_loop.rst
 grade-part-signoff-1,15595,partition sign-off (slack) with the tree builder balancing the 40 gates and the release's ECO settings,0.072 (sign-off),,,,0.057,,,,grade_125mhz_carry_loop.rst
@@ -101,6 +101,13 @@ grade-part-lead-3,15595,partition build with a sg13g2_buf_8 stage and branch buf
 grade-part-signoff-6,15595,partition sign-off (slack) with the SRAM branches from sg13g2_buf_4 up and the root's tap through a stage (7ad7008; leads 0.710 0.692 0.668 0.669 ns),0.315 (sign-off),,,,0.120,,,,grade_125mhz_sram_lead.rst
 grade-top-signoff-6,5273,top sign-off (slack) on the partition of 7ad7008 with the captures' second round at 0.14 ns and delay cells,0.022 (sign-off; goal 0.10),,,,0.119,,,,grade_125mhz_top.rst
 grade-top-signoff-7,5273,top sign-off (slack) with the captures' second round at 0.12 ns and buffers only (c1ca70d),0.138 (sign-off),,,,0.102,,,,grade_125mhz_top.rst
-release-1.2-try-1,15595 partition / 5262 top,clean make grade-signoff of c1ca70d with --release (16 of 18 steps; top record check and the SRAM clock lead's bad input failed),0.315 partition / 0.138 top (sign-off),0.00,,,0.120 / 0.102,0,0,,README.md (Release 1.2)
-release-1.2-try-2,15595 partition / 5262 top,clean make grade-signoff of e1dd33a with --release (stopped by a machine shutdown after the partition's sign-off and extra-rule DRC had passed),0.315 partition (sign-off),0.00,,,0.120,,0 (partition),,README.md (Release 1.2)
-release-1.2,15595 partition / 5262 top,clean make grade-signoff of 75bf5c3 with --release (18 of 18 steps; SIGNOFF PASS at both levels of the grade; 76 min),0.315 partition / 0.138 top (sign-off),0.00,,,0.120 / 0.102,0,0,,README.md (Release 1.2)
+release-1.2-try-1,15595 partition / 5262 top,clean make grade-signoff of c1ca70d with --release (16 of 18 steps; top record check and the SRAM clock lead's bad input failed),0.315 partition / 0.138 top (sign-off),0.00,,,0.120 / 0.102,0,0,,doc/releases.rst (Release 1.2)
+release-1.2-try-2,15595 partition / 5262 top,clean make grade-signoff of e1dd33a with --release (stopped by a machine shutdown after the partition's sign-off and extra-rule DRC had passed),0.315 partition (sign-off),0.00,,,0.120,,0 (partition),,doc/releases.rst (Release 1.2)
+release-1.2,15595 partition / 5262 top,clean make grade-signoff of 75bf5c3 with --release (18 of 18 steps; SIGNOFF PASS at both levels of the grade; 76 min),0.315 partition / 0.138 top (sign-off),0.00,,,0.120 / 0.102,0,0,,doc/releases.rst (Release 1.2)
+recovery-base,5262 top,release 1.2's top rebuilt from f1486d3 (final DEF d27da7d0); sign-off slack electrical clocks placement power,0.138 (sign-off),,,,0.102,,,206838,grade_125mhz_recovery.rst
+recovery-a,5262 top,routed stages without the router's crosstalk cures; sign-off slack electrical clocks placement,0.126 (sign-off),,,,0.103,,,149850,grade_125mhz_recovery.rst
+recovery-b,5262 top,a with every fast hold pass at 0.12 ns; readout_ready's capture took a hold buffer,0.023 (sign-off),,,,0.103,,,136570,grade_125mhz_recovery.rst
+recovery-c,5262 top,d with placement left without the placer's buffering; the tree's latency at the reference register rose 0.28 ns,0.048 (sign-off),,,,0.093,,,139060,grade_125mhz_recovery.rst
+recovery-d,5262 top,a with every fast hold pass at 0.115 ns,0.132 (sign-off),,,,0.098,,,136380,grade_125mhz_recovery.rst
+recovery-e,5262 top,d with the 340 nets over 800 um on Metal4 and Metal5; slew miss at u_partition3/scan_mode,0.056 (sign-off),,,,0.103,,,137990,grade_125mhz_recovery.rst
+recovery-f,5262 top,d with the slow scan-shift pass at 0.115 ns (commit 7c3a7e9; final DEF 2ae943ed),0.132 (sign-off),,,,0.098,,,135630,grade_125mhz_recovery.rst
