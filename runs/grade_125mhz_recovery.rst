@@ -5,7 +5,7 @@ Release 1.2 closed the grade's top with more repair cells than logic. The
 recovery builds the top again on the same floorplan, partition (final DEF
 sha256 ``cf41d3db``) and RTL, with the cause of each group of repairs taken
 out where the reports showed one. Repair cells fell from 6,782 to 2,274 and
-the top's cell area from 206,838 to 135,630 um2, with setup and hold still
+the top's cell area from 206,838 to 135,634 um2, with setup and hold still
 above the grade's goals.
 
 .. image:: grade_125mhz_repairs_1.2.png
@@ -197,7 +197,7 @@ checks (``--only``).
    * - ``recovery-a``
      - crosstalk cures left out in the routed stages
      - 3,724
-     - 149,850
+     - 149,849
      - +0.126
      - +0.103
      - kept
@@ -211,28 +211,28 @@ checks (``--only``).
    * - ``recovery-c``
      - d, and placement without the placer's buffering
      - 1,928
-     - 139,060
+     - 139,057
      - +0.048
      - +0.093
      - dropped: the tree's latency at the reference register rose 0.28 ns
    * - ``recovery-d``
      - a, and every fast hold pass at 0.115 ns
      - 2,365
-     - 136,380
+     - 136,383
      - +0.132
      - +0.098
      - kept
    * - ``recovery-e``
      - d, and the 340 nets over 800 um on Metal4 and Metal5
      - 2,480
-     - 137,990
+     - 137,989
      - +0.056
      - +0.103
      - dropped: a slew miss at ``u_partition3/scan_mode``
    * - ``recovery-f``
      - d, and the slow scan-shift pass at 0.115 ns
      - 2,274
-     - 135,630
+     - 135,634
      - +0.132
      - +0.098
      - committed (``7c3a7e9``)
@@ -251,7 +251,7 @@ Before and after
      - 2,274
    * - cell area
      - 206,838 um2
-     - 135,630 um2
+     - 135,634 um2
    * - setup, func slow
      - +0.138 ns (readout_ready's capture)
      - +0.132 ns (readout_ready's capture)

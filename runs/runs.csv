@@ -105,9 +105,9 @@ release-1.2-try-1,15595 partition / 5262 top,clean make grade-signoff of c1ca70d
 release-1.2-try-2,15595 partition / 5262 top,clean make grade-signoff of e1dd33a with --release (stopped by a machine shutdown after the partition's sign-off and extra-rule DRC had passed),0.315 partition (sign-off),0.00,,,0.120,,0 (partition),,doc/releases.rst (Release 1.2)
 release-1.2,15595 partition / 5262 top,clean make grade-signoff of 75bf5c3 with --release (18 of 18 steps; SIGNOFF PASS at both levels of the grade; 76 min),0.315 partition / 0.138 top (sign-off),0.00,,,0.120 / 0.102,0,0,,doc/releases.rst (Release 1.2)
 recovery-base,5262 top,release 1.2's top rebuilt from f1486d3 (final DEF d27da7d0); sign-off slack electrical clocks placement power,0.138 (sign-off),,,,0.102,,,206838,grade_125mhz_recovery.rst
-recovery-a,5262 top,routed stages without the router's crosstalk cures; sign-off slack electrical clocks placement,0.126 (sign-off),,,,0.103,,,149850,grade_125mhz_recovery.rst
+recovery-a,5262 top,routed stages without the router's crosstalk cures; sign-off slack electrical clocks placement,0.126 (sign-off),,,,0.103,,,149849,grade_125mhz_recovery.rst
 recovery-b,5262 top,a with every fast hold pass at 0.12 ns; readout_ready's capture took a hold buffer,0.023 (sign-off),,,,0.103,,,136570,grade_125mhz_recovery.rst
-recovery-c,5262 top,d with placement left without the placer's buffering; the tree's latency at the reference register rose 0.28 ns,0.048 (sign-off),,,,0.093,,,139060,grade_125mhz_recovery.rst
-recovery-d,5262 top,a with every fast hold pass at 0.115 ns,0.132 (sign-off),,,,0.098,,,136380,grade_125mhz_recovery.rst
-recovery-e,5262 top,d with the 340 nets over 800 um on Metal4 and Metal5; slew miss at u_partition3/scan_mode,0.056 (sign-off),,,,0.103,,,137990,grade_125mhz_recovery.rst
-recovery-f,5262 top,d with the slow scan-shift pass at 0.115 ns (commit 7c3a7e9; final DEF 2ae943ed),0.132 (sign-off),,,,0.098,,,135630,grade_125mhz_recovery.rst
+recovery-c,5262 top,d with placement left without the placer's buffering; the tree's latency at the reference register rose 0.28 ns,0.048 (sign-off),,,,0.093,,,139057,grade_125mhz_recovery.rst
+recovery-d,5262 top,a with every fast hold pass at 0.115 ns,0.132 (sign-off),,,,0.098,,,136383,grade_125mhz_recovery.rst
+recovery-e,5262 top,d with the 340 nets over 800 um on Metal4 and Metal5; slew miss at u_partition3/scan_mode,0.056 (sign-off),,,,0.103,,,137989,grade_125mhz_recovery.rst
+recovery-f,5262 top,d with the slow scan-shift pass at 0.115 ns (commit 7c3a7e9; final DEF 2ae943ed),0.132 (sign-off),,,,0.098,,,135634,grade_125mhz_recovery.rst

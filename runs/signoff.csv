@@ -126,19 +126,19 @@ meltwater_125mhz,bench_peak_to_ns,35172
 meltwater_125mhz,bench_pitch2_hits_per_kcycle,8000
 meltwater_125mhz,bench_pitch4_hits_per_kcycle,4000
 meltwater_125mhz,bench_random_hits_per_kcycle,11400
-meltwater_125mhz,cell_area_um2,206838
+meltwater_125mhz,cell_area_um2,135634
 meltwater_125mhz,core_area_um2,659269
 meltwater_125mhz,die_area_um2,5.77067e+06
 meltwater_125mhz,excepted_endpoints,3522
 meltwater_125mhz,exceptions,20
-meltwater_125mhz,hold_slack_ns,0.102133
+meltwater_125mhz,hold_slack_ns,0.097627
 meltwater_125mhz,max_delays_ns,46.65
 meltwater_125mhz,period_ns,8
 meltwater_125mhz,power_mw,226.392
-meltwater_125mhz,setup_slack_ns,0.13837
+meltwater_125mhz,setup_slack_ns,0.13215
 meltwater_125mhz,synth_cells,5262
 meltwater_125mhz,timed_endpoints,7266
-meltwater_125mhz,wire_length_um,1.25789e+06
+meltwater_125mhz,wire_length_um,1.20458e+06
 meltwater_library_update,bench_bist_ns,74371
 meltwater_library_update,bench_conflict_free_hits_per_kcycle,11596
 meltwater_library_update,bench_dense_back_to_back_landing_cycles,52
