@@ -281,7 +281,8 @@ No change to the layout was made for them in this release. Stitching the
 chains in an order that leaves one cell of logic or wire between neighbours,
 aiming the routed hold rounds closer to the goal once sign-off's deviation is
 better known, and placing ``u_register_file`` nearer the partitions' status
-pins are the levers for a later one.
+pins are the levers for a later one. Release 1.3 took out the causes that the
+reports showed and left 2,274 repair cells (runs/grade_125mhz_recovery.rst).
 
 What stays open
 ---------------

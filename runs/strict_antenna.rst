@@ -38,6 +38,12 @@ drawn, not as abstracts.
        final DEF sha256 ``d27da7d0``), partitions drawn in
      - 19 minutes, one thread
      - 0
+   * - ``strict-antenna-top-5``
+     - the recovered grade's top GDS (2026-12-22, commit e07b078's layout,
+       final DEF sha256 ``2ae943ed``), partitions drawn in, by the kit's
+       deck alone (``run_drc.py --antenna_only``)
+     - 13 minutes, one thread
+     - 0
 
 The report databases held no item. The run is a one-off look, not a check
 that the build repeats, and the partition's own GDS was not given it.

@@ -71,7 +71,7 @@ scan checks, each also run on a bad input that it must reject.
 | `make signoff` | rebuilds both levels of release 1.0 from a clean checkout to GDS and their views, applies the library update's ECO to each level's final database (`eco/`, `flow/eco.mk`) and writes the updated views, runs the whole sign-off of `lane_partition_library_update` and then of `meltwater_library_update` (release 1.1), and runs the project's own checks on the updated design, each with its bad inputs: flat timing across the hierarchy (`make flat-timing`), the SRAM clock lead (`make sram-clock-lead`), strap and via current density (`make current-density`), the power window (`make power-window`), and the scan shift and four-state reset simulations of both final netlists (`make scan-shift`, `make reset-x`). It collects the hand-off views (`make handoff`) and runs the partition's DRC once more without the release bars (`make signoff-partition-drc`), because a release leaves the kit's extra rules out of a design of over 10,000 cells. A whole run of each level takes about half an hour on 15 cores with `-j 8`, its DRC with the kit's extra rules included, and `make signoff` took 124 minutes for release 1.1, of which the power window's four power runs take about 40. |
 | `make signoff SIGNOFF_RUN_FLAGS=--release` | the same, with the release bars on both whole runs |
 | `make grade` | builds the 125 MHz speed grade from synthesis in `build/grade_125mhz/`, its RTL patch applied to a copy of `rtl/` |
-| `make grade-signoff` | runs the grade's whole sign-off of `lane_partition_125mhz` and `meltwater_125mhz` with the same project checks, the trace of the top's supply drop (`make grade-supply-trace`) and the grade's hand-off (`make grade-handoff`) |
+| `make grade-signoff` | runs the grade's whole sign-off of `lane_partition_125mhz` and `meltwater_125mhz` with the same project checks, the trace of the top's supply drop (`make grade-supply-trace`), the census of the top's repair cells against the goal of at most 3,400 (`make grade-repair-census`), each with its bad inputs, and the grade's hand-off (`make grade-handoff`) |
 | `make grade-stages STAGES="..."` | runs any stage of the flow on the grade |
 
 The build needs the synthesis, layout, simulation and equivalence tools at
@@ -138,7 +138,7 @@ release 1.1's floorplan (Specification, section Speed grade at 125 MHz).
 | `eco/` | the library update's ECO of each level, on release 1.0's final database |
 | `grade_125mhz/`, `constraints/grade_125mhz/` | the 125 MHz grade's RTL patch, its own flow stages and flat-timing script, and its constraints |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks: utilization and floorplan, scan chains, SRAM clock lead, flat timing, current density, power window, the corner parasitics against sign-off's, the hand-off SDC against the committed constraints, each level's timing with another Liberty revision (`make library-update`), the pictures of an ECO's changes (`make eco-pictures`), the trace of a supply's drop by layer, strap and via array (`make grade-supply-trace`) |
+| `scripts/` | the project's own checks: utilization and floorplan, scan chains, SRAM clock lead, flat timing, current density, power window, the corner parasitics against sign-off's, the hand-off SDC against the committed constraints, each level's timing with another Liberty revision (`make library-update`), the pictures of an ECO's changes (`make eco-pictures`), the trace of a supply's drop by layer, strap and via array (`make grade-supply-trace`), the census of the grade top's repair cells and its picture (`make grade-repair-census`, `make grade-repair-picture`) |
 | `signoff/` | sign-off configurations (release 1.0's `<level>.toml`, release 1.1's `<level>_library_update.toml`, the 125 MHz grade's `<level>_125mhz.toml`), locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review, releases |
 | `runs/` | the runs table, the sign-off figures and the record of each run that decided something |
