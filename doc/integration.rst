@@ -61,6 +61,8 @@ the chip's top owner:
   may be reused for the grade: take the views, SDC, SPEF and maps of
   ``make grade-handoff``, whose ``MANIFEST.txt`` names the grade, the commit
   and the Liberty revision.
+* Release 1.3 lays out the grade's top again and keeps its partition. The
+  partition's views of release 1.2 still hold, and the top's do not.
 * The top's grid adds a TopMetal1 bridge beside the VDD strap of each channel
   and side margin, between the strip's top VDD TopMetal2 strap (y = 168.78
   um) and the next one above (y = 208.78 um). The taps are unchanged.
@@ -69,19 +71,19 @@ the chip's top owner:
   final stage (``final/clock_latency.txt``). The top's tree is balanced to
   it.
 * The top's mean clock arrivals at the slow, typical and fast corners are
-  ``core_clk`` 3.077, 1.930 and 1.264 ns, ``fabric_clk`` 2.920, 1.823 and
-  1.237 ns, and ``tck`` 2.881, 1.848 and 1.270 ns in ``func`` and 3.005,
-  1.898 and 1.270 ns in ``shift`` (figures ``clock_arrival_*`` of the
-  grade's release run, commit 75bf5c3).
-* The top's repairs put 6,782 cells into its strip: 3,518 in design repair,
-  2,465 of them on the long nets from the partitions' pins to
-  ``u_readout_merge`` and ``u_register_file``, and 1,930 for hold, mostly on
-  scan-chain hops and the scan enable (runs/grade_125mhz_top.rst, section Where the repairs sit).
-  They raise the top's own power over release 1.1's. The power over the
-  grade's peak window, its IR drop and the current density are in
-  Meltwater-SFE releases, section Release 1.2, from the grade's release run.
+  ``core_clk`` 3.087, 1.937 and 1.269 ns, ``fabric_clk`` 2.931, 1.828 and
+  1.241 ns, and ``tck`` 2.890, 1.856 and 1.276 ns in ``func`` and 3.014,
+  1.905 and 1.275 ns in ``shift`` (figures ``clock_arrival_*`` of release
+  1.3's run, commit cf9fd29; release 1.2's were within 0.011 ns of these).
+* The top's repairs put 2,274 cells into its strip in release 1.3 (6,782 in
+  release 1.2): 378 in design repair, 1,150 for setup, 562 for hold and 184
+  that split the boundary-scan nets (runs/grade_125mhz_recovery.rst). The
+  top's cells cover 135,634 um2 and draw 7.355 mW over the peak window,
+  partitions and SRAMs left out. The power over the grade's peak window, its
+  IR drop and the current density are in Meltwater-SFE releases, section
+  Release 1.3, from the grade's release run.
 * readout_ready's boundary-scan capture is the top's worst setup path
-  (+0.138 ns against the goal of +0.10 ns), because its input budget counts
+  (+0.132 ns against the goal of +0.10 ns), because its input budget counts
   from the top tree's latency at the reference register. A later change to
   the top's tree or to that input's budget must keep it in view.
 

@@ -8,7 +8,7 @@ check with its bad inputs, and the hand-off. A release is
 named by its commit. The tags ``v1.0``, ``v1.1`` and ``v1.2`` mark the same
 commits, but a checkout made from the landed main may hold no tags. Release
 1.1 is the headline release of the README, release 1.2 is the 125 MHz speed
-grade, and release 1.3 is in progress and not yet signed off.
+grade, and release 1.3 is the same grade with its top laid out again.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -36,10 +36,11 @@ grade, and release 1.3 is in progress and not yet signed off.
      - ``release-1.2``, 2026-12-21 from 22:19 UTC, 76 minutes, 18 of 18
        steps
    * - 1.3
-     - in progress, not yet signed off
-     -
-     -
-     -
+     - ``cf9fd29``
+     - 8.0 ns
+     - ``lane_partition_125mhz``, ``meltwater_125mhz``
+     - ``release-1.3``, 2026-12-22 from 04:26 UTC, 113 minutes, 20 of 20
+       steps
 
 
 RTL freeze
@@ -64,6 +65,163 @@ The 125 MHz grade applies its own RTL patch to a copy of the RTL, which
 splits the parser's table clock gate into 40 gates (Integration notes,
 section Speed grade at 125 MHz).
 
+
+Release 1.3: recovery of the grade's top
+----------------------------------------
+
+Release 1.3 is the 125 MHz grade with its top laid out again on the same
+floorplan, partition and RTL. The partition is release 1.2's (final DEF
+sha256 ``cf41d3db``). The top's routed stages leave out the router's
+crosstalk cures, and every hold pass aims at the goal plus sign-off's largest
+shortfall against the repair sessions, 0.115 ns, which took the top from
+6,782 repair cells and 206,838 um2 of cells to 2,274 and 135,634 um2
+(`runs/grade_125mhz_recovery.rst <../runs/grade_125mhz_recovery.rst>`__,
+which also gives the three attempts that were dropped). Release 1.3 is commit
+``cf9fd29``. It was made by a run of
+
+.. code-block:: text
+
+   make -j3 grade-signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4
+
+from a clean checkout, on 2026-12-22 from 04:26 to 06:19 UTC, in 113 minutes. It
+built both levels of the grade, ran both whole sign-offs with the release
+bars, every project check with its bad inputs, the trace of the top's supply
+drop, the census of the top's repair cells against its goal of 3,400 with its
+bad inputs, and ``make grade-handoff``, passing all 20 of its steps, and ended
+with ``signoff: 20 passed, 0 failed``. The run's check lines are in
+`runs/grade_125mhz_release_1.3.rst <../runs/grade_125mhz_release_1.3.rst>`__.
+
+In a second clean checkout of the same commit, ``make signoff-build`` rebuilt
+release 1.1 to its final DEF sha256 ``098e9133`` and ``c9c8f12e``, and a
+checkout of ``75bf5c3`` rebuilt release 1.2's grade to ``cf41d3db`` and
+``d27da7d0`` (``make grade``). The grade's final DEFs are ``cf41d3db`` and
+``2ae943ed``. ``make grade-handoff`` collected 20 files and a manifest a level, with
+manifests naming commit ``cf9fd29``, and its SDC check passed 69 of 69. The
+top's DRC with all 862 rules ran on the same layout in a run of its own
+(``signoff run signoff/meltwater_125mhz.toml --only drc -j 4`` from the
+release run's checkout, 2026-12-22 from 04:54 UTC, 24 minutes)
+with no marker. Sign-off took each partition there as a black box that had
+passed its own 862-rule run, and noted that density was not checked. The
+kit's antenna deck found no marker on the top's GDS with the partitions
+drawn in (`runs/strict_antenna.rst <../runs/strict_antenna.rst>`__).
+
+.. list-table:: Release 1.3, run ``release-1.3`` of commit ``cf9fd29``
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - ``lane_partition``
+     - ``meltwater``
+     - Run
+   * - Setup slack, slow corner, 5% OCV
+     - goal +0.10 ns
+     - +0.315 ns
+     - +0.132 ns (readout_ready's boundary-scan capture)
+     - sign-off slack, goals
+   * - Hold slack, every corner
+     - goal +0.09 ns
+     - +0.120 ns (shift, fast)
+     - +0.098 ns (shift, fast)
+     - sign-off slack, goals
+   * - Flat timing
+     - goal +0.10 ns setup, positive hold
+     -
+     - setup +0.218 ns func, +0.347 ns shift; hold +0.083 ns (shift, fast)
+     - ``make flat-timing``
+   * - SRAM clock lead, slow
+     - 0.6 to 0.8 ns
+     - 0.710, 0.692, 0.668, 0.669 ns (banks 0 to 3)
+     -
+     - ``make sram-clock-lead``
+   * - Clock slew at registers, typical
+     - at most 150 ps
+     - 82 ps
+     - 77 ps
+     - sign-off clocks
+   * - Static IR drop at 1.0 x peak
+     - 0.64% partition, 0.96% top
+     - 0.039%
+     - VDD 0.724%, VSS 0.728%
+     - sign-off ir
+   * - Trace of the top's drop against sign-off's voltage file
+     - within 5%
+     -
+     - VDD +0.4%, VSS +0.3%
+     - ``make grade-supply-trace``
+   * - Strap and via current density at 1.25 x peak
+     - under 70% of the DC limit
+     - 24.3%
+     - 41.5%
+     - ``make current-density``
+   * - Power over the peak window, at 8.0 ns
+     - heavier of accumulation and March B
+     - accumulation: 54.7 mW (March B 20.9 mW)
+     - accumulation: 226.3 mW (March B 90.9 mW); the top's own cells 7.355 mW
+     - sign-off power, ``make power-window``, ``make grade-repair-census``
+   * - Cell area and repair cells of the top
+     - at most 165,000 um2 and 3,400 cells
+     -
+     - 135,634 um2; 2,274 repair cells
+     - sign-off placement, goals; ``make grade-repair-census``
+   * - DRC, LVS, antennas, routing
+     - no marker
+     - clean; all 862 rules in a run of their own
+     - clean; all 862 rules in the release run, the partitions as black boxes
+       that passed their own, and again in a run of their own
+     - sign-off drc, lvs, antenna, routing; ``make signoff-partition-drc``
+   * - March B, TAP, boundary scan on the final netlist
+     - pass
+     - pass
+     - pass
+     - sign-off gatesim
+   * - Scan shift through every chain; no control output unknown after reset
+     - pass, each bad netlist failing
+     - 4 chains; 9 outputs known
+     - 18 chains; 11 outputs known
+     - ``make scan-shift``, ``make reset-x``
+   * - Throughput, hit landing
+     - 15,500 hits per 1,000 cycles; 18 cycles
+     -
+     - 15,917; 16 at worst
+     - bench at ``+period_ns=8.0``
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 100% lines and branches; 27 of 30, 20 of 20
+     - 100%; 29 of 30, 17 of 20
+     - sign-off coverage, mutants
+   * - Cells
+     - 32,000 and 24,000 planned
+     - 15,595 synthesized
+     - 5,262 of its own synthesized
+     - sign-off size
+
+The run's verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane_partition_125mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   partition drc with the extra rules: pass, ran 862 KLayout rules
+   SIGNOFF PASS meltwater_125mhz: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: 20 passed, 0 failed
+
+The survivors of the mutants are those of release 1.2. Sign-off counted the
+top's mutant 105 as a survivor this time, not setting it aside, so the top's
+control draw caught 17 of 20 (`runs/mutant_survivors.rst
+<../runs/mutant_survivors.rst>`__).
+
+Nothing stands in ``signoff/pending``. The top's rows of ``runs/signoff.csv``
+were renewed on this layout by a ``--record`` run of the checks that the
+layout moves (commit ``e07b078``); the partition's rows and the bench rows
+are unchanged.
+
+Two release runs of commit ``e07b078``, on the same layout, did not pass. The
+first ran beside the top's 862-rule DRC and the project's continuous
+integration, and the machine ran out of memory and stopped the partition's
+sign-off. The second passed 19 of its 20 steps: the top's clock-mux bad
+input for the scan-shift check named the mux's select as ``scan_mode``, which
+a repair buffer now drives, and changed nothing. Commit ``2c146d7`` let that
+input tie the select low whatever drives it; every bad input of the scan and
+reset checks then failed as it should on that run's netlists.
 
 Release 1.2: the 125 MHz speed grade
 ------------------------------------

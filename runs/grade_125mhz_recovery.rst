@@ -265,6 +265,10 @@ Before and after
      - pass
      - pass
 
+The release run of commit ``cf9fd29`` (run ``release-1.3``) built the same
+final DEF, and its census step, on the whole run's power table, gave the same
+counts and 7.355 mW.
+
 The top's own power changes little because the repair cells sit mostly on
 readout and scan nets, which barely toggle in the accumulation window: in
 release 1.2 they drew 0.13 mW of the 7.449 mW, and the logic and the clock

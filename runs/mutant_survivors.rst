@@ -346,3 +346,9 @@ In the top's control draw, sign-off set mutant 105 (``group_valid`` never
 reset, above) aside by its own rule and drew another in its place. The first
 release run of the grade, of commit ``c1ca70d`` on the same layout, had
 counted 17 of 20 there.
+
+Release 1.3's run (commit ``cf9fd29``, run ``release-1.3``), on the same RTL,
+left the same survivors. Sign-off did not set mutant 105 aside this time and
+counted it as a survivor, so the top's control draw caught 17 of 20 (limit
+70%). Mutant 105 is equal by the reasoning above and not proved, and the
+testbench was not changed for it.

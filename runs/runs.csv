@@ -111,3 +111,6 @@ recovery-c,5262 top,d with placement left without the placer's buffering; the tr
 recovery-d,5262 top,a with every fast hold pass at 0.115 ns,0.132 (sign-off),,,,0.098,,,136383,grade_125mhz_recovery.rst
 recovery-e,5262 top,d with the 340 nets over 800 um on Metal4 and Metal5; slew miss at u_partition3/scan_mode,0.056 (sign-off),,,,0.103,,,137989,grade_125mhz_recovery.rst
 recovery-f,5262 top,d with the slow scan-shift pass at 0.115 ns (commit 7c3a7e9; final DEF 2ae943ed),0.132 (sign-off),,,,0.098,,,135634,grade_125mhz_recovery.rst
+release-1.3-try-1,15595 partition / 5262 top,clean make grade-signoff of e07b078 with --release beside the top's 862-rule DRC and continuous integration; the machine ran out of memory and stopped the partition's sign-off,,,,,,,,,doc/releases.rst (Release 1.3)
+release-1.3-try-2,15595 partition / 5262 top,clean make grade-signoff of e07b078 with --release (19 of 20 steps; the top's clock-mux bad input for scan shift changed nothing),0.315 partition / 0.132 top (sign-off),0.00,,,0.120 / 0.098,0,0,135634,doc/releases.rst (Release 1.3)
+release-1.3,15595 partition / 5262 top,clean make grade-signoff of cf9fd29 with --release (20 of 20 steps; SIGNOFF PASS at both levels; 113 min),0.315 partition / 0.132 top (sign-off),0.00,,,0.120 / 0.098,0,0,135634,doc/releases.rst (Release 1.3)

@@ -23,7 +23,8 @@ faces the hub. Drawn from release 1.0's GDS by `make top-picture`; release
 ## Targets and results of release 1.1
 
 Release 1.1 is the signed-off headline release. The 125 MHz speed grade is
-signed off as release 1.2, and release 1.3 is in progress (section Releases).
+signed off as release 1.3, which lays out release 1.2's top again with a
+third of its repair cells (section Releases).
 The last column names what measured each figure: a check of the `signoff`
 command, a testbench run, a project check (`make` target) or a run record in
 `runs/`. Every figure is that of release 1.1's run of commit `4ab6a15`,
@@ -88,12 +89,14 @@ Only `SIGNOFF PASS` counts as signed off. Open items would stand in
 | 1.0 | `8caf2fd` | 8.51 ns (117.5 MHz) | `lane_partition`, `meltwater` | run `release-1.0` in runs/runs.csv; [Releases](doc/releases.rst), section Release 1.0 | `make -j3 signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4` on `8caf2fd` |
 | 1.1 | `4ab6a15` | 8.51 ns (117.5 MHz) | `lane_partition_library_update`, `meltwater_library_update` (release 1.0's layout timed with the kit's cell Liberty 0.1.4 and repaired by an ECO on each level's final database) | run `release-1.1`; runs/library_update.rst, runs/library_update_eco.rst; [Releases](doc/releases.rst), section Release 1.1 | `make -j3 signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4` on `4ab6a15` or the current commit |
 | 1.2 | `75bf5c3` | 8.0 ns (125 MHz) | `lane_partition_125mhz`, `meltwater_125mhz` (a second layout of both levels) | run `release-1.2`; runs/grade_125mhz_release.rst; [Releases](doc/releases.rst), section Release 1.2, which lists the grade's other records | `make -j3 grade-signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4` on `75bf5c3` |
-| 1.3 | in progress, not yet signed off | | | | |
+| 1.3 | `cf9fd29` | 8.0 ns (125 MHz) | `lane_partition_125mhz`, `meltwater_125mhz` (release 1.2's partition, the top laid out again) | run `release-1.3`; runs/grade_125mhz_recovery.rst, runs/grade_125mhz_release_1.3.rst; [Releases](doc/releases.rst), section Release 1.3 | `make -j3 grade-signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4` on `cf9fd29` or the current commit |
 
 A checkout made from the landed main may hold no git tags, so each release
 is found by its commit in this table. The tags `v1.0`, `v1.1` and `v1.2` are
 a convenience only. Release 1.2 stays buildable from its own commit: check
-out `75bf5c3` and run its `grade-signoff` target as above. `make signoff` on
+out `75bf5c3` and run its `grade-signoff` target as above (its `make grade`
+gave final DEF sha256 `cf41d3db` and `d27da7d0` again on 2026-12-22). The
+current commit builds release 1.3 of the grade. `make signoff` on
 the current commit starts from release 1.0's databases (final DEF sha256
 `9e99762b` and `fb710e6f`) and rebuilds release 1.1 to `098e9133`
 (`lane_partition`) and `c9c8f12e` (`meltwater`).
@@ -103,15 +106,17 @@ the current commit starts from release 1.0's databases (final DEF sha256
 The grade runs `core_clk` at 8.0 ns on a layout of its own from synthesis on
 release 1.1's floorplan (Specification, section Speed grade at 125 MHz).
 
-| Figure | Limit or goal | Release 1.2 | Release 1.3 | Run |
+| Figure | Limit or goal | Release 1.2 (`release-1.2` of `75bf5c3`) | Release 1.3 (`release-1.3` of `cf9fd29`) | Measured by |
 |---|---|---|---|---|
-| Setup slack, slow corner, 5% OCV | goal +0.10 ns | `lane_partition` +0.315 ns; `meltwater` +0.138 ns (readout_ready's boundary-scan capture) | pending | `release-1.2` of `75bf5c3`, sign-off slack |
-| Hold slack, every corner | goal +0.09 ns | `lane_partition` +0.120 ns, `meltwater` +0.102 ns (shift, fast) | pending | `release-1.2` of `75bf5c3`, sign-off slack |
-| Flat timing | goal +0.10 ns setup, positive hold | setup +0.218 ns func, +0.341 ns shift; hold +0.091 ns (shift, fast) | pending | `release-1.2` of `75bf5c3`, `make flat-timing` |
-| Power over the peak window (accumulation) | heavier of accumulation and March B | `lane_partition` 54.7 mW, `meltwater` 226.4 mW | pending | `release-1.2` of `75bf5c3`, sign-off power |
-| Static IR drop at 1.0 x peak | 0.64% partition, 0.96% top | `lane_partition` 0.039%; `meltwater` VDD 0.724%, VSS 0.728% | pending | `release-1.2` of `75bf5c3`, sign-off ir, runs/grade_125mhz_grid.rst |
-| Cell area of the top | | 206,838 um2 | pending | `--record` run of `e1dd33a`, which `release-1.2`'s record check matched on the same layout |
-| Repair cells of the top | | 6,782, all in the strip | pending | census of the final database of `c1ca70d`, the same layout (runs/grade_125mhz_top.rst, section Where the repairs sit) |
+| Setup slack, slow corner, 5% OCV | goal +0.10 ns | `lane_partition` +0.315 ns; `meltwater` +0.138 ns (readout_ready's boundary-scan capture) | `lane_partition` +0.315 ns; `meltwater` +0.132 ns (the same capture) | sign-off slack, goals |
+| Hold slack, every corner | goal +0.09 ns | `lane_partition` +0.120 ns, `meltwater` +0.102 ns (shift, fast) | `lane_partition` +0.120 ns, `meltwater` +0.098 ns (shift, fast) | sign-off slack, goals |
+| Flat timing | goal +0.10 ns setup, positive hold | setup +0.218 ns func, +0.341 ns shift; hold +0.091 ns (shift, fast) | setup +0.218 ns func, +0.347 ns shift; hold +0.083 ns (shift, fast) | `make flat-timing` |
+| Power over the peak window (accumulation) | heavier of accumulation and March B | `lane_partition` 54.7 mW, `meltwater` 226.4 mW | `lane_partition` 54.7 mW, `meltwater` 226.3 mW | sign-off power, `make power-window` |
+| The top's own power over that window, partitions and SRAMs left out | lower than release 1.2 | 7.449 mW (run `recovery-base`, the same final DEF rebuilt from `f1486d3`) | 7.355 mW | sign-off's power table, `make grade-repair-census` |
+| Static IR drop at 1.0 x peak | 0.64% partition, 0.96% top | `lane_partition` 0.039%; `meltwater` VDD 0.724%, VSS 0.728% | `lane_partition` 0.039%; `meltwater` VDD 0.724%, VSS 0.728% | sign-off ir, runs/grade_125mhz_grid.rst |
+| Cell area of the top | goal at most 165,000 um2 (release 1.3) | 206,838 um2 (`--record` run of `e1dd33a` on the same layout) | 135,634 um2 | sign-off placement, goals |
+| Repair cells of the top | goal at most 3,400 (release 1.3) | 6,782, all in the strip | 2,274, all in the strip | `make grade-repair-census`, runs/grade_125mhz_recovery.rst |
+| Top's DRC with all 862 rules | no marker | clean (a run of its own on the release GDS) | clean, in the release run and again in a run of its own, the partitions as black boxes that passed their own | sign-off drc |
 
 ## Hand-off views
 
@@ -155,25 +160,29 @@ that misses its rails; the library update to the kit's Liberty 0.1.4 (release
 1.1), with the project's own timing brought to sign-off's reference registers
 (runs/library_update.rst, section Own timing against sign-off); the 125 MHz
 grade (release 1.2), with the SRAM branches of its partition inside their
-window and its top's supply trace within 5% of sign-off's voltage file.
+window and its top's supply trace within 5% of sign-off's voltage file; the
+recovery of the grade's top (release 1.3), from 6,782 repair cells and
+206,838 um2 to 2,274 cells and 135,634 um2 (runs/grade_125mhz_recovery.rst).
 
-Open: release 1.3, in progress and not yet signed off. Releases 1.1 and 1.2
-are made, and nothing of them is open. The README's figures come from the
-release runs of commits `4ab6a15` and `75bf5c3` unless a row names another.
+Open: nothing. Releases 1.1, 1.2 and 1.3 are made, and nothing of them is
+open. The README's figures come from the release runs of commits `4ab6a15`,
+`75bf5c3` and `cf9fd29` unless a row names another.
 
 Not checked, or only in part:
 
 | Item | State and reason | Record |
 |---|---|---|
-| Crosstalk | not applied by flat timing or by the sign-off timing | |
+| Crosstalk | not applied by flat timing or by the sign-off timing; since release 1.3 the grade's top is also built without the router's crosstalk cures on nets into the partitions, which no limit asks for | runs/grade_125mhz_recovery.rst |
 | Glitch power | left out, as the workload's simulation has no cell delays | |
 | Layer density | not checked by sign-off's DRC at either level (its note "density was not checked"); density and fill stand for the chip's DRC | |
 | Stricter antenna deck (diodes only) | run by hand on the top's GDS only, never on the partition's and not as a step of `make signoff`; last on the 125 MHz grade's top GDS (no marker) | runs/strict_antenna.rst |
 | Top's static drop, release 1.1 | 0.913% at 1.0 times peak, close to its 0.96% share along the whole strip, whose VDD lies above the partitions' own nodes; moving the row cuts off the TopMetal1 straps changed it by under 0.02 points, and its cause is not traced | runs/strip_cuts.rst |
 | Partition's setup margin | came back on one placement, with no second seed tried | runs/outline_trial.rst |
-| Grade top's worst setup path | readout_ready's boundary-scan capture, +0.138 ns against the goal of +0.10 ns, because its input budget counts from the top tree's latency at the reference register; a later change to that tree or budget must keep it in view | runs/grade_125mhz_top.rst |
+| Grade top's worst setup path | readout_ready's boundary-scan capture, +0.132 ns in release 1.3 (+0.138 ns in 1.2) against the goal of +0.10 ns, because its input budget counts from the top tree's latency at the reference register; a hold buffer there, or a later tree, takes it under the goal | runs/grade_125mhz_top.rst, runs/grade_125mhz_recovery.rst |
+| Grade top's hold | +0.098 ns in scan shift at the fast corner, 0.008 ns over the goal; the repairs aim 0.025 ns over it, and sign-off read up to 0.017 ns below them in release 1.3 | runs/grade_125mhz_recovery.rst |
+| Incremental builds of the grade's top | the route stage's hash covers the clock-tree stage's DEF and not its database, which carries the crosstalk setting; an older route can survive a change to it, while a clean build is exact | runs/grade_125mhz_recovery.rst |
 | Mutant survivors, release 1.1 top | three (a clock gate's test enable inverted, an end-code term for a length no end code has, a register that is never reset) are equal by reasoning, and their equivalence proofs gave no answer within their time | runs/mutant_survivors.rst |
-| Mutant survivors, grade | survivor 8 (the test enable of bank 0's read gate in partition 3 inverted) is equal by reasoning, not proved; sign-off set mutant 105 of the top's control draw aside by its own rule, without proof, and drew another | runs/mutant_survivors.rst |
+| Mutant survivors, grade | survivor 8 (the test enable of bank 0's read gate in partition 3 inverted) is equal by reasoning, not proved; mutant 105 of the top's control draw (`group_valid` never reset) was set aside by sign-off's rule in release 1.2's run and counted as a survivor in release 1.3's (17 of 20), and is equal by reasoning, not proved; the testbench was not changed for it | runs/mutant_survivors.rst |
 | Boundary-scan capture of pins that change at the capture edge | left undefined, as IEEE 1149.1 allows; sign-off lists those crossings as "other", which it does not verify | |
 | Grade's SRAM branches | chosen on the tree stage's estimate, which read the leads of banks 2 and 3 0.05 ns longer than the routed check; they sit 0.068 ns inside the window's lower edge | runs/grade_125mhz_sram_lead.rst |
 | Grade's supply trace | shares a via array's cuts among the solver's rows by an estimate, and prices slanted segments into cell pins as the voltage file does, which was read off the files and not from the solver | runs/grade_125mhz_grid.rst |
