@@ -5,7 +5,7 @@ A release of Meltwater-SFE is a commit on which a release run from a clean
 checkout passed every step: the build of both levels, their whole sign-offs
 with the release bars (``SIGNOFF_RUN_FLAGS="--release -j 8"``), every project
 check with its bad inputs, and the hand-off. A release is
-named by its commit. The tags ``v1.0``, ``v1.1`` and ``v1.2`` mark the same
+named by its commit. The tags ``v1.0`` to ``v1.3`` mark the same
 commits, but a checkout made from the landed main may hold no tags. Release
 1.1 is the headline release of the README, release 1.2 is the 125 MHz speed
 grade, and release 1.3 is the same grade with its top laid out again.

@@ -92,7 +92,7 @@ Only `SIGNOFF PASS` counts as signed off. Open items would stand in
 | 1.3 | `cf9fd29` | 8.0 ns (125 MHz) | `lane_partition_125mhz`, `meltwater_125mhz` (release 1.2's partition, the top laid out again) | run `release-1.3`; runs/grade_125mhz_recovery.rst, runs/grade_125mhz_release_1.3.rst; [Releases](doc/releases.rst), section Release 1.3 | `make -j3 grade-signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4` on `cf9fd29` or the current commit |
 
 A checkout made from the landed main may hold no git tags, so each release
-is found by its commit in this table. The tags `v1.0`, `v1.1` and `v1.2` are
+is found by its commit in this table. The tags `v1.0` to `v1.3` are
 a convenience only. Release 1.2 stays buildable from its own commit: check
 out `75bf5c3` and run its `grade-signoff` target as above (its `make grade`
 gave final DEF sha256 `cf41d3db` and `d27da7d0` again on 2026-12-22). The
