@@ -393,8 +393,11 @@ TAP reset alone
   so the first ``tck`` edge after it rises already moves the TAP. It puts the
   TAP in Test-Logic-Reset with IDCODE selected, ``tdo`` and ``tdo_en`` low
   and the boundary-scan update stages cleared, which gives every pin back to
-  the core. A BIST start not yet taken by the core is dropped. When the TAP
-  is not used, ``trst_n`` can be held low.
+  the core. A BIST start not yet taken by the core is dropped. ``trst_n``
+  must be low at power-up, for example driven from the chip's power-on
+  reset, and may be held low when the TAP is not used. Until ``trst_n`` or
+  Test-Logic-Reset clears the TAP, EXTEST may be selected and every
+  functional output driven from an update stage.
 
 
 Supply taps and grid
