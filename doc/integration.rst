@@ -364,8 +364,9 @@ port. What the chip must do is summarized below.
 ``core_rst_n`` and ``fabric_rst_n``
   Both are active low, asserted asynchronously and released inside the
   block by two flops of the domain's own clock. The clock must run for at
-  least three cycles while the reset is low. No reset synchronizer is needed
-  outside.
+  least three cycles while the reset is low, and ``core_rst_n`` must also
+  stay low for at least one ``fabric_clk`` cycle. No reset synchronizer is
+  needed outside.
 
 Core reset alone
   The lanes hold ``laneN_ready`` low, and words accepted before the reset

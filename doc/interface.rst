@@ -793,8 +793,9 @@ Each domain has its own reset: ``core_rst_n``, ``fabric_rst_n`` and
 power-up. The core and fabric resets are released inside the block two edges
 of their clock after the port rises, and the TAP is released at once.
 ``core_clk`` and ``fabric_clk`` must run for at least three cycles while their
-domain's reset is asserted. A reset of one domain alone never causes a
-transfer in another domain.
+domain's reset is asserted, and ``core_rst_n`` must also stay low for at least
+one ``fabric_clk`` cycle. A reset of one domain alone never causes a transfer
+in another domain.
 
 .. list-table:: Core reset alone (``core_rst_n`` low)
    :header-rows: 1
