@@ -489,11 +489,12 @@ Fields not listed read 0 and are ignored on write.
      - first failing word of bank b of partition q, 0 if the bank passed
 
 ``irq`` is the registered OR of the six bits of IRQ_STATUS AND IRQ_ENABLE,
-and follows them one ``fabric_clk`` cycle later. A cause reaches IRQ_STATUS a
-few ``fabric_clk`` cycles after its event in the core, and several causes can
-arrive together. When an operation's done bit is set, STATUS already shows the
-operation ended. The BIST_RESULT fail bits and the BIST_ADDRESS words are
-cleared when a BIST starts and are final when it ends.
+and follows them one ``fabric_clk`` cycle later. A cause reaches IRQ_STATUS at
+most 12 ``fabric_clk`` cycles plus 8 ``core_clk`` cycles after its event in
+the core, and several causes can arrive together. When an operation's done
+bit is set, STATUS already shows the operation ended. The BIST_RESULT fail
+bits and the BIST_ADDRESS words are cleared when a BIST starts and are final
+when it ends.
 
 
 AHB-Lite transfers
