@@ -373,9 +373,10 @@ Core reset alone
   and not yet decoded are lost, so the hub must start again at the first
   frame of a new run. A readout in progress ends without ``readout_last``,
   and the hub must drop the beats it has taken. Core registers answer ERROR
-  during the reset and for seven ``core_clk`` cycles after it, and CONFIG,
-  STATUS, BIST_RESULT and BIST_ADDRESS read 0 afterwards. The counts are
-  undefined, so software runs a clear pass or a readout before the next run.
+  during the reset and for seven ``core_clk`` cycles after it. CONFIG,
+  BIST_RESULT and BIST_ADDRESS read 0 afterwards, and so does STATUS except
+  bit 4 (refused). The counts are undefined, so software runs a clear pass
+  or a readout before the next run.
   The fabric side, ``irq`` and the TAP keep working, and a BIST start from
   the TAP is ignored.
 

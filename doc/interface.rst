@@ -811,8 +811,9 @@ in another domain.
      - ``readout_valid`` and ``readout_last`` are low, and a readout in
        progress ends without ``readout_last``
    * - operations and core registers
-     - stopped, with no done cause. CONFIG, STATUS, BIST_RESULT and
-       BIST_ADDRESS read 0 afterwards, and the counts are undefined
+     - stopped, with no done cause. CONFIG, BIST_RESULT and BIST_ADDRESS
+       read 0 afterwards, and so does STATUS except bit 4 (refused). The
+       counts are undefined
    * - AHB-Lite
      - an access to a core register gets ERROR while the core is in reset
        and for seven ``core_clk`` cycles after it is released. So does an
