@@ -375,8 +375,8 @@ Core reset alone
   and the hub must drop the beats it has taken. Core registers answer ERROR
   during the reset and for seven ``core_clk`` cycles after it. CONFIG,
   BIST_RESULT and BIST_ADDRESS read 0 afterwards, and so does STATUS except
-  bit 4 (refused). The counts are undefined, so software runs a clear pass
-  or a readout before the next run.
+  bit 4 (refused). A reset during an operation leaves the counts undefined,
+  so software then runs a clear pass or a readout before the next run.
   The fabric side, ``irq`` and the TAP keep working, and a BIST start from
   the TAP is ignored.
 

@@ -813,7 +813,8 @@ in another domain.
    * - operations and core registers
      - stopped, with no done cause. CONFIG, BIST_RESULT and BIST_ADDRESS
        read 0 afterwards, and so does STATUS except bit 4 (refused). The
-       counts are undefined
+       counts are kept, except that a reset during a run, a readout, a clear
+       or a BIST leaves them undefined
    * - AHB-Lite
      - an access to a core register gets ERROR while the core is in reset
        and for seven ``core_clk`` cycles after it is released. So does an

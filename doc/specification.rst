@@ -444,8 +444,8 @@ clears it, and ``mbist_controller`` issues one operation a cycle, so neither
 meets the conflict.
 
 The core reset does not clear the SRAMs. Counts are undefined after power-up,
-after a core reset that cut a run short, and after BIST, until a clear pass
-or a readout has run.
+after a core reset during a run, a readout or a clear, and after BIST, until
+a clear pass or a readout has run.
 
 
 Operations
