@@ -228,10 +228,12 @@ sums. A word transfers on every ``core_clk`` edge at which ``laneN_valid`` and
 the parser finishes a word only during a run. Outside a run each lane
 therefore accepts exactly ``CREDIT_LIMIT`` words, then holds ``laneN_ready``
 low until a run starts. During a run a lane sustains one word a cycle as long
-as each word holds at most ``DECODE_WIDTH`` codewords. At the start of a burst
-on an idle lane, ``laneN_ready`` can be low for up to two cycles in all, while
-the parser sizes again a word whose last codeword runs into a word that
-arrived after the word's lengths were computed.
+as at most ``DECODE_WIDTH`` codewords start in each word, at most four of them
+hits, and every four consecutive hits fall in four banks. The bank of a hit is
+its local address modulo 4 (see Frame format). At the start of a burst on an
+idle lane, ``laneN_ready`` can be low for up to two cycles in all, while the
+parser sizes again a word whose last codeword runs into a word that arrived
+after the word's lengths were computed.
 
 A hit is written to its count within 18 ``core_clk`` cycles of the edge that
 accepts its word when the lane is otherwise idle, for any word, and in the
