@@ -699,17 +699,18 @@ which also sets the operation's done bit in IRQ_STATUS.
    * - run
      - every partition has parsed the run's last end code and written every
        hit of the run
-     - set by the lanes
+     - set by the lanes, and at most 22 cycles after the last partition has
+       parsed the run's last end code
    * - readout
      - every count has been cleared and beat 4,095 has transferred
      - 4,096 cycles plus the start latency with ``readout_ready`` high (to be
        measured by the sequence run)
    * - clear
      - every count is 0
-     - 512 cycles plus the pipeline
+     - STATUS busy for 520 cycles
    * - BIST
      - March B has run on all 16 banks
-     - about 8,704 cycles (estimate, to be measured by the BIST run)
+     - STATUS busy for 8,713 cycles
 
 A BIST leaves the counts undefined, and so does a core reset during a run, a
 readout or a clear, and power-up. A clear pass or a readout must follow

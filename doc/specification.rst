@@ -479,8 +479,7 @@ Clear
 BIST
   Every ``mbist_controller`` runs March B on its four banks at once, with
   one operation a cycle. March B has 17 operations a word, so a pass takes
-  about 8,704 cycles (74 us, an estimate to be replaced by
-  ``FIGURE bist_ns`` of the ``test=bist`` run). The counts are destroyed.
+  8,704 cycles of operations. The counts are destroyed.
 
 March B is run with a solid background, "0" being all-zero data and "1"
 all-ones::
@@ -1236,7 +1235,9 @@ Estimates and their measurements
      - ``FIGURE hits_per_kcycle``
    * - BIST duration
      - about 8,704 cycles
-     - 74,371 ns (8,739 cycles)
+     - 74,371 ns (8,739 cycles), from the first of the bench's IRQ_STATUS,
+       IRQ_ENABLE and CONTROL writes that start the BIST to the rise of
+       ``irq``
      - ``FIGURE bist_ns``
    * - chain length
      - about 900 flops
