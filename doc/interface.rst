@@ -833,9 +833,9 @@ in another domain.
      - works. BIST_STATUS captures 0 once the reset has passed its
        synchronizers, and a BIST start is ignored
    * - first cycle after
-     - a lane word offered at the first ``core_clk`` edge after
-       ``core_rst_n`` rises is not accepted, since ``laneN_ready`` rises no
-       earlier than the third edge. An AHB address phase at the first
+     - a lane word offered at any of the first three ``core_clk`` edges
+       after ``core_rst_n`` rises is not accepted, since ``laneN_ready`` is
+       low at those edges. An AHB address phase at the first
        ``fabric_clk`` edge after ``core_rst_n`` rises, to a core register,
        gets ERROR, and one from the eighth edge on is served normally
 
