@@ -16,8 +16,8 @@ proc repair_on_extracted_wires_with_load_margin {setup_margin hold_margin wire_c
 }
 
 # The router also buffers nets into hardened blocks, and wires over them,
-# against crosstalk (RSZ-9972), which no limit of the grade asks for. These
-# cures took 2,149 buffers on the grade's top, so its stages leave them out.
+# against crosstalk (RSZ-9972), which no limit asks for. These cures took
+# 2,149 buffers on the grade's top, so the top's stages leave them out.
 proc skip_noise_cures {} {
   set_signoff_parts -noise_cures 0
 }

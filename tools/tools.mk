@@ -26,3 +26,7 @@ simulate = $(SIMULATION_TOOL) sim --top $(1) --timescale 1ns/1ps -nospecify $(2)
 # the router's repair on extracted wires, which the routing, ECO and scan
 # hold stages source
 export ROUTED_REPAIR := $(abspath tools/routed_repair.tcl)
+
+# the same repair with a share of extra wire capacitance, and without the
+# router's crosstalk cures, which the top's routed stages source
+export SHARE_REPAIR := $(abspath tools/share_repair.tcl)
