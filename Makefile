@@ -139,14 +139,15 @@ TIMING_LIB_DIR := $(PLATFORM)/lib
 TIMING_LIB_REVISION = $(shell sed -n 's/.*revision : "\$$Revision: *\([0-9.]*\) *\$$".*/\1/p' $(TIMING_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_slow).lib)
 
 # The released design, which sign-off, the project's checks and the hand-off
-# judge: release 1.1, the layouts of release 1.0 after the library update's
-# ECO (flow/eco.mk), timed with the kit's own cell Liberty.
+# judge: release 1.4, the partition of release 1.0 after the library update's
+# ECO (flow/eco.mk) under the top laid out from its RTL on that partition's
+# views, both timed with the kit's own cell Liberty.
 RELEASE_FINAL_lane_partition := $(PARTITION)/eco
-RELEASE_FINAL_meltwater := build/meltwater/eco
+RELEASE_FINAL_meltwater := build/meltwater/final
 RELEASE_VIEWS_lane_partition := $(PARTITION)/eco/views
-RELEASE_VIEWS_meltwater := build/meltwater/eco/views
+RELEASE_VIEWS_meltwater := build/meltwater/views
 RELEASE_SIGNOFF_lane_partition := lane_partition_library_update
-RELEASE_SIGNOFF_meltwater := meltwater_library_update
+RELEASE_SIGNOFF_meltwater := meltwater_release_1_4
 RELEASE_LIB_DIR := $(KIT)/sg13g2_stdcell/lib
 RELEASE_LIB_REVISION = $(shell sed -n 's/.*revision : "\$$Revision: *\([0-9.]*\) *\$$".*/\1/p' $(RELEASE_LIB_DIR)/sg13g2_stdcell_$(CELL_CORNER_slow).lib)
 CELL_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
@@ -449,9 +450,8 @@ signoff:
 	test $$failed -eq 0
 signoff-build:
 	$(MAKE) final views image
-	$(MAKE) top-final top-gds top-views top-image
-	$(MAKE) partition-eco partition-eco-views
-	$(MAKE) top-eco top-eco-views eco-image
+	$(MAKE) partition-eco partition-eco-views eco-image
+	$(MAKE) top-final top-gds top-views top-image top-picture
 signoff-partition:
 	$(SIGNOFF) run signoff/$(RELEASE_SIGNOFF_lane_partition).toml $(SIGNOFF_RUN_FLAGS)
 signoff-top:
@@ -478,6 +478,5 @@ signoff-sims:
 	$(MAKE) reset-x-faults $(SIGNOFF_TOP_NETLISTS)
 include flow/maps.mk
 include flow/handoff.mk
-include flow/library_update.mk
 include flow/eco.mk
 include flow/grade_125mhz.mk

@@ -10,10 +10,6 @@ GRADE_CONSTRAINTS := constraints/grade_125mhz
 GRADE_PATCHES := $(sort $(wildcard $(GRADE_SOURCE)/rtl/*.patch))
 GRADE_RELEASE_RTL := $(sort $(wildcard rtl/*.sv))
 
-# the router's repair with a share of extra wire capacitance, which the grade's
-# routed repair stages source
-export SHARE_REPAIR := $(abspath tools/share_repair.tcl)
-
 # each bank's clock lead over its registers at the slow corner (specification,
 # Speed grade at 125 MHz)
 GRADE_SRAM_LEAD_SLOW := 0.6 0.8
@@ -22,8 +18,8 @@ GRADE_SRAM_LEAD_SLOW := 0.6 0.8
 GRADE_PARTITION ?= $(GRADE)/lane_partition
 GRADE_PARTITION_RTL ?= $(addprefix $(GRADE)/,$(PARTITION_RTL))
 GRADE_TOP ?= $(GRADE)/meltwater
-GRADE_TOP_SHIFT_HOLD ?= $(GRADE_SOURCE)/flow/meltwater/shift_hold.tcl
-GRADE_TOP_ECO ?= $(GRADE_SOURCE)/flow/meltwater/eco.tcl
+GRADE_TOP_SHIFT_HOLD ?= flow/meltwater/shift_hold.tcl
+GRADE_TOP_ECO ?= flow/meltwater/eco.tcl
 GRADE_TOP_GRID ?= $(GRADE_SOURCE)/flow/meltwater/grid.tcl
 
 GRADE_VARS = PARTITION=$(GRADE_PARTITION) PARTITION_SDC=$(GRADE_CONSTRAINTS)/lane_partition_func.sdc \
@@ -33,9 +29,9 @@ GRADE_VARS = PARTITION=$(GRADE_PARTITION) PARTITION_SDC=$(GRADE_CONSTRAINTS)/lan
   PARTITION_CTS_SCRIPT=$(GRADE_SOURCE)/flow/lane_partition/cts.tcl PARTITION_CTS_SCRIPT_EXTRA="$(addprefix $(GRADE_SOURCE)/flow/lane_partition/,sram_clock.tcl table_gate_clock.tcl)" \
   PARTITION_ECO_SCRIPT=$(GRADE_SOURCE)/flow/lane_partition/eco.tcl PARTITION_ECO_SCRIPT_EXTRA=$(SHARE_REPAIR) \
   TOP=$(GRADE_TOP) TOP_SDC=$(GRADE_CONSTRAINTS)/meltwater_func.sdc TOP_RTL="$(addprefix $(GRADE)/,$(TOP_RTL))" \
-  TOP_PARTITION_DIR=$(GRADE)/lane_partition TOP_GRID_SCRIPT=$(GRADE_TOP_GRID) \
-  TOP_ECO_SCRIPT=$(GRADE_TOP_ECO) TOP_SHIFT_HOLD_SCRIPT=$(GRADE_TOP_SHIFT_HOLD) TOP_SHIFT_HOLD_CORNERS="slow fast" TOP_ECO_CORNERS="slow fast" \
-  TOP_REPAIR_EXTRA="$(SHARE_REPAIR) $(GRADE_SOURCE)/flow/meltwater/scan_port_paths.tcl" \
+  TOP_PARTITION_DIR=$(GRADE)/lane_partition TOP_PARTITION_FINAL=$(GRADE)/lane_partition/final \
+  TOP_PARTITION_VIEWS=$(GRADE)/lane_partition/views TOP_GRID_SCRIPT=$(GRADE_TOP_GRID) \
+  TOP_ECO_SCRIPT=$(GRADE_TOP_ECO) TOP_SHIFT_HOLD_SCRIPT=$(GRADE_TOP_SHIFT_HOLD) \
   TIMING_LIB_DIR=$(RELEASE_LIB_DIR) \
   RELEASE_FINAL_lane_partition=$(GRADE)/lane_partition/final RELEASE_FINAL_meltwater=$(GRADE)/meltwater/final \
   RELEASE_VIEWS_lane_partition=$(GRADE)/lane_partition/views RELEASE_VIEWS_meltwater=$(GRADE)/meltwater/views \

@@ -1,14 +1,17 @@
 TOP := build/meltwater
 TOP_RTL := rtl/meltwater_pkg.sv $(filter-out rtl/meltwater_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC := constraints/meltwater_func.sdc
-# the partition's own build, whose floorplan, views and GDS the top takes
+# the partition's own build, whose floorplan, views and GDS the top takes:
+# release 1.1's partition, after the library update's ECO
 TOP_PARTITION_DIR ?= build/lane_partition
 TOP_PARTITION_FLOORPLAN := $(TOP_PARTITION_DIR)/layout/floorplan
+TOP_PARTITION_FINAL ?= $(TOP_PARTITION_DIR)/eco
+TOP_PARTITION_VIEWS ?= $(TOP_PARTITION_FINAL)/views
 # The top is built on the routed partition's views. Continuous integration,
 # which places but does not route the partition, gives the floorplan's
 # abstract and the placed partition's early views instead.
-TOP_PARTITION_LEF ?= $(TOP_PARTITION_DIR)/views/lane_partition.lef
-TOP_PARTITION_LIB ?= $(TOP_PARTITION_DIR)/views/lane_partition_slow.lib
+TOP_PARTITION_LEF ?= $(TOP_PARTITION_VIEWS)/lane_partition.lef
+TOP_PARTITION_LIB ?= $(TOP_PARTITION_VIEWS)/lane_partition_slow.lib
 TOP_PARTITION_FAST_LIB ?= $(subst _slow.lib,_fast.lib,$(TOP_PARTITION_LIB))
 TOP_COMMON := flow/meltwater/settings.tcl flow/meltwater/load.tcl flow/common/tracks.tcl
 TOP_LAYOUT_ENV = RESULTS=$(TOP)/layout NETLIST=$(TOP)/synth/netlist.v SDC=$(TOP_SDC) \
@@ -76,7 +79,7 @@ $(TOP)/layout/place.def: $(TOP)/layout/place.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/place.tcl,$(@D)/place.log)
 
 # clock trees, routing and the final layout
-TOP_PARTITION_LATENCY ?= $(TOP_PARTITION_DIR)/final/clock_latency.txt
+TOP_PARTITION_LATENCY ?= $(TOP_PARTITION_FINAL)/clock_latency.txt
 $(TOP)/layout/cts.sha256: $(TOP)/layout/place.def $(TOP_COMMON) $(TOP_PARTITION_LIB) $(TOP_PARTITION_LATENCY) \
   flow/meltwater/cts.tcl flow/meltwater/clock_balance.tcl FORCE
 	$(hash_inputs)
@@ -84,39 +87,37 @@ $(TOP)/layout/cts.def: $(TOP)/layout/cts.sha256
 	$(TOP_LAYOUT_ENV) PARTITION_CLOCK_LATENCY=$(TOP_PARTITION_LATENCY) $(TOP_RUN) \
 	  $(call layout,flow/meltwater/cts.tcl,$(@D)/cts.log)
 .PRECIOUS: $(TOP)/layout/%_shift.sha256 $(TOP)/layout/%_shift.def
+# The scan shift hold stage and the routed repair run one corner a session,
+# slow and then fast, as sign-off times them.
+TOP_STAGE_CORNERS := slow fast
+TOP_REPAIR := $(SHARE_REPAIR) flow/meltwater/scan_port_paths.tcl
 TOP_SHIFT_HOLD_SCRIPT ?= flow/meltwater/shift_hold.tcl
-$(TOP)/layout/%_shift.sha256: $(TOP)/layout/%.def $(TOP_COMMON) constraints/meltwater_shift.sdc flow/meltwater/shift_hold.tcl $(ROUTED_REPAIR) \
-  $(TOP_SHIFT_HOLD_SCRIPT) $(TOP_REPAIR_EXTRA) FORCE
+$(TOP)/layout/%_shift.sha256: $(TOP)/layout/%.def $(TOP_COMMON) constraints/meltwater_shift.sdc $(TOP_REPAIR) \
+  $(TOP_SHIFT_HOLD_SCRIPT) FORCE
 	$(hash_inputs)
-# a flow can run the stage once for each corner, one corner a session
-TOP_SHIFT_HOLD_CORNERS ?=
 $(TOP)/layout/%_shift.def: $(TOP)/layout/%_shift.sha256
-	$(if $(TOP_SHIFT_HOLD_CORNERS),$(foreach corner,$(TOP_SHIFT_HOLD_CORNERS),\
+	$(foreach corner,$(TOP_STAGE_CORNERS),\
 	  $(TOP_LAYOUT_ENV) SDC=constraints/meltwater_shift.sdc STAGE=$* SHIFT_CORNER=$(corner) $(TOP_RUN) \
-	  $(call layout,$(TOP_SHIFT_HOLD_SCRIPT),$(@D)/$*_shift_$(corner).log);),\
-	  $(TOP_LAYOUT_ENV) SDC=constraints/meltwater_shift.sdc STAGE=$* $(TOP_RUN) \
-	  $(call layout,$(TOP_SHIFT_HOLD_SCRIPT),$(@D)/$*_shift.log))
+	  $(call layout,$(TOP_SHIFT_HOLD_SCRIPT),$(@D)/$*_shift_$(corner).log);)
 $(TOP)/layout/route.sha256: $(TOP)/layout/cts_shift.def $(TOP_COMMON) flow/meltwater/route.tcl FORCE
 	$(hash_inputs)
 $(TOP)/layout/route.def: $(TOP)/layout/route.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/route.tcl,$(@D)/route.log)
 TOP_ECO_SCRIPT ?= flow/meltwater/eco.tcl
-$(TOP)/layout/eco.sha256: $(TOP)/layout/route.def $(TOP_COMMON) flow/meltwater/eco.tcl $(ROUTED_REPAIR) $(TOP_ECO_SCRIPT) $(TOP_REPAIR_EXTRA) FORCE
+$(TOP)/layout/eco.sha256: $(TOP)/layout/route.def $(TOP_COMMON) $(TOP_REPAIR) $(TOP_ECO_SCRIPT) FORCE
 	$(hash_inputs)
-TOP_ECO_CORNERS ?=
 $(TOP)/layout/eco.def: $(TOP)/layout/eco.sha256
-	$(if $(TOP_ECO_CORNERS),$(foreach corner,$(TOP_ECO_CORNERS),\
-	  $(TOP_LAYOUT_ENV) ECO_CORNER=$(corner) $(TOP_RUN) $(call layout,$(TOP_ECO_SCRIPT),$(@D)/eco_$(corner).log);),\
-	  $(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,$(TOP_ECO_SCRIPT),$(@D)/eco.log))
+	$(foreach corner,$(TOP_STAGE_CORNERS),\
+	  $(TOP_LAYOUT_ENV) ECO_CORNER=$(corner) $(TOP_RUN) $(call layout,$(TOP_ECO_SCRIPT),$(@D)/eco_$(corner).log);)
 $(TOP)/final/inputs.sha256: $(TOP)/layout/eco_shift.def $(TOP_COMMON) flow/meltwater/final.tcl FORCE
 	$(hash_inputs)
 $(TOP)/final/final.def: $(TOP)/final/inputs.sha256
 	$(TOP_LAYOUT_ENV) FINAL=$(@D) $(TOP_RUN) $(call layout,flow/meltwater/final.tcl,$(@D)/final.log)
 
 # GDS of the top, with the routed partition's own GDS in each instance
-$(TOP)/final/final.gds: $(TOP)/final/final.def $(TOP_PARTITION_DIR)/final/final.gds flow/common/stream.py
+$(TOP)/final/final.gds: $(TOP)/final/final.def $(TOP_PARTITION_FINAL)/final.gds flow/common/stream.py
 	klayout -zz -r flow/common/stream.py -rd design=$< -rd gds=$@ -rd top=meltwater \
-	  -rd lefs="$(CELL_LEFS) $(TOP_PARTITION_LEF)" -rd cells="$(CELL_GDS) $(TOP_PARTITION_DIR)/final/final.gds" \
+	  -rd lefs="$(CELL_LEFS) $(TOP_PARTITION_LEF)" -rd cells="$(CELL_GDS) $(TOP_PARTITION_FINAL)/final.gds" \
 	  > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
 
 # hand-off views of the routed top, each corner in a session of its own
@@ -126,9 +127,10 @@ $(TOP)/views/meltwater.lef: $(TOP)/final/final.def flow/meltwater/abstract.tcl
 $(TOP)/views/view.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-$(TOP)/views/meltwater_%.lib: $(TOP)/final/final.def $(TOP)/final/meltwater_%.spef $(TOP)/views/view.sdc flow/meltwater/view.tcl
+$(TOP)/views/meltwater_%.lib: $(TOP)/final/final.def $(TOP)/final/meltwater_%.spef $(TOP)/views/view.sdc flow/meltwater/view.tcl \
+  $(TOP_PARTITION_VIEWS)/lane_partition_%.lib
 	VIEW_DB=$(TOP)/final/final.odb VIEW_SPEF=$(TOP)/final/meltwater_$*.spef VIEW_SDC=$(TOP)/views/view.sdc VIEW=$@ CORNER=$* \
-	  CELL_LIB_DIR=$(TIMING_LIB_DIR) CELL_CORNER=$(CELL_CORNER_$*) PARTITION_VIEW=$(TOP_PARTITION_DIR)/views/lane_partition_$*.lib \
+	  CELL_LIB_DIR=$(RELEASE_LIB_DIR) CELL_CORNER=$(CELL_CORNER_$*) PARTITION_VIEW=$(TOP_PARTITION_VIEWS)/lane_partition_$*.lib \
 	  $(call layout,flow/meltwater/view.tcl,$(@D)/view_$*.log)
 
 # pictures of the placed and the routed top

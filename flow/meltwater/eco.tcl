@@ -1,10 +1,27 @@
-set flow_dir [file dirname [info script]]
+set flow_dir flow/meltwater
 source $flow_dir/settings.tcl
 source $flow_dir/load.tcl
-source $::env(ROUTED_REPAIR)
+source $::env(SHARE_REPAIR)
 set ::clock_tree_built 1
-load_stage route
+
+# One corner a session, slow for setup and then fast for hold, as sign-off
+# times them (see shift_hold.tcl).
+set corner $::env(ECO_CORNER)
+proc read_timing_libraries {} {
+  global kit corner
+  set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+  define_corners $corner
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  read_liberty -corner $corner $::env([string toupper "PARTITION_${corner}_LIB"])
+  set_dont_use $::dont_use_cells
+}
+if {$corner eq "slow"} {
+  load_stage route
+} else {
+  load_stage eco_slow
+}
 source flow/common/cut_resistance.tcl
+skip_noise_cures
 set_propagated_clock [all_clocks]
 set reports $results/reports
 file mkdir $reports
@@ -24,8 +41,13 @@ proc eco_figures {} {
 }
 
 set before [eco_figures]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_before_hold.rpt
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is picked again on the extracted wires, as sign-off picks it.
+with_output_to_variable sdc_messages { read_sdc $::env(SDC) }
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_${corner}_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_${corner}_before_hold.rpt
 
 # Sign-off reads the slow corner with 1.12 times the extracted capacitance,
 # and the repair below only acts on a limit that is broken here, so its load
@@ -59,31 +81,51 @@ proc tighten_load_limits {share} {
 set ::tightened_pins [dict create]
 
 # The last setup, hold, slew and capacitance misses, repaired on the routed
-# database with scan_en free. Repairs on global routes had left removal checks
-# at the AHB read data 0.13 ns short.
-# A second pass takes the buffers that the first one added.
+# database with scan_en free. The slow pass aims 0.15 ns over zero, with 12%
+# on the wires near that target for sign-off's 1.12 times the extracted
+# capacitance there. The fast
+# pass aims at the hold goal of 0.09 ns plus sign-off's largest shortfall
+# against these sessions, 0.022 ns, rounded up. A second round takes the
+# buffers that the first one added.
+# The fast pass keeps the boundary-scan paths at the ports as they are
+# (scan_port_paths.tcl), and the slow one may size them for setup.
+source flow/meltwater/scan_port_paths.tcl
+if {$corner eq "fast"} {
+  find_scan_port_paths
+  keep_scan_port_paths
+}
+set setup_margin [dict get {slow 0.15 fast 0.0} $corner]
+set hold_margin [dict get {slow 0.0 fast 0.115} $corner]
+set wire_share [dict get {slow 0.12 fast 0.0} $corner]
 tighten_load_limits 0.15
 unset_case_analysis [get_ports scan_en]
-repair_on_extracted_wires 0.0 0.05 -design_args {-cap_margin 15}
+repair_on_extracted_wires_with_load_margin $setup_margin $hold_margin $wire_share 15
 set_case_analysis 0 [get_ports scan_en]
 eco_figures
 if {[tighten_load_limits 0.15] > 0} {
   unset_case_analysis [get_ports scan_en]
-  repair_on_extracted_wires 0.0 0.05 -design_args {-cap_margin 15}
+  repair_on_extracted_wires_with_load_margin $setup_margin $hold_margin $wire_share 15
   set_case_analysis 0 [get_ports scan_en]
 }
 check_antennas
 
 set after [eco_figures]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/eco_${corner}_hold.rpt
 
-set file [open $reports/eco_summary.txt w]
+set file [open $reports/eco_${corner}_summary.txt w]
 puts $file [format "%-28s %10s %10s" figure before after]
 foreach name {"setup slack (ns)" "setup TNS (ns)" "hold slack (ns)" "slew violations" "capacitance violations" "fanout violations"} old $before new $after {
   puts $file [format "%-28s %10s %10s" $name $old $new]
 }
 close $file
-puts [read [open $reports/eco_summary.txt]]
+puts [read [open $reports/eco_${corner}_summary.txt]]
 
-save_stage eco
+if {$corner eq "fast"} {
+  release_scan_port_paths
+}
+if {$corner eq "slow"} {
+  save_stage eco_slow
+} else {
+  save_stage eco
+}
