@@ -45,6 +45,7 @@ module ahb_slave (
   logic        hreadyout_q;
   logic        hresp_q;
   logic        phase;
+  logic        data_phase;
   logic [11:0] address;
   logic        write;
   logic [2:0]  size;
@@ -107,6 +108,14 @@ module ahb_slave (
   // address phase
   assign phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
 
+  // Whether the data phase in progress is a NONSEQ or SEQ transfer to this slave. It has no
+  // reset, so that at the end of a fabric reset only a held transfer gets the ERROR.
+  always_ff @(posedge clock) begin
+    if (ahb_hready) begin
+      data_phase <= phase;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (phase) begin
       address <= ahb_haddr;
@@ -149,9 +158,8 @@ module ahb_slave (
   end
 
   // transfer
-  // HREADYOUT is low from reset, so a transfer caught by the reset is stalled, and every release
-  // starts with the two-cycle ERROR. HREADY high while HREADYOUT is low shows that no data phase of
-  // this slave is waiting, and then the ERROR is dropped
+  // HREADYOUT is low from reset, so a transfer caught by the reset is stalled, and the release
+  // gives it the two-cycle ERROR. Any other data phase, such as an IDLE's, gets OKAY.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= RECOVER;
@@ -170,7 +178,7 @@ module ahb_slave (
               state <= IDLE;
               hreadyout_q <= 1'b1;
             end
-          end else if (state == RECOVER) begin
+          end else if (state == RECOVER && data_phase) begin
             state <= ERROR;
             hresp_q <= 1'b1;
           end else begin

@@ -19,8 +19,14 @@ module readout_merge
 
   localparam int DEPTH = 3;
 
+  logic [1:0]              grant;
+  logic [9:0]              grant_count;
+  logic                    permit;
+  logic                    unanswered;
+  logic [1:0]              ready_source;
+  logic [1:0]              previous_source;
+  logic                    permit_arriving;
   logic [1:0]              source;
-  logic [1:0]              source_next;
   logic [READOUT_BITS-1:0] in_data;
   logic                    in_last;
   logic                    push;
@@ -36,21 +42,12 @@ module readout_merge
   logic                    permit_previous;
   logic [2:0]              reserved;
 
-  // partition in turn
-  // a partition sends one beat two cycles after each cycle in which its ready is high, and every
-  // beat that it sends is taken, so ready goes out only while the queue has room for all of them
+  // beats in turn
+  // a partition sends one beat two cycles after each cycle in which its ready is high, so every
+  // arriving beat is taken from the partition that was permitted two cycles before
   assign in_data = partition_data[source];
-  assign push = partition_valid[source];
-  assign in_last = partition_last[source] & (source == 2'd3);
-  assign source_next = (push && partition_last[source]) ? source + 2'd1 : source;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      source <= 2'd0;
-    end else begin
-      source <= source_next;
-    end
-  end
+  assign push = permit_arriving && partition_valid[source];
+  assign in_last = partition_last[source] && (source == 2'd3);
 
   // queue behind the output register, bypassed while empty
   assign load = !readout_valid || readout_ready;
@@ -93,17 +90,45 @@ module readout_merge
   end
 
   // ready to the partitions, registered
+  // Ready goes out only while the queue has room for every beat in flight. The grant moves on
+  // once the current partition's 1,024 beats are taken or permitted, so the next partition's
+  // first beat follows its last without a gap. A permit that finds no beat (before the first beat
+  // of a readout) is given back to the partition that it went to.
   assign reserved = {1'b0, count_next} + {2'b00, |partition_ready} + {2'b00, permit_previous};
+  assign permit = (reserved < 3'(DEPTH));
+  assign unanswered = permit_arriving && !partition_valid[source] && (source == grant);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      grant <= 2'd0;
+      grant_count <= 10'd0;
+    end else if (permit && !unanswered) begin
+      grant_count <= grant_count + 10'd1;
+      if (grant_count == 10'd1023) begin
+        grant <= grant + 2'd1;
+      end
+    end else if (unanswered && !permit) begin
+      grant_count <= grant_count - 10'd1;
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       partition_ready <= '0;
       permit_previous <= 1'b0;
+      permit_arriving <= 1'b0;
+      ready_source <= 2'd0;
+      previous_source <= 2'd0;
+      source <= 2'd0;
     end else begin
-      permit_previous <= |partition_ready;
       for (int q = 0; q < PARTITIONS; q++) begin
-        partition_ready[q] <= (source_next == 2'(q)) && (reserved < 3'(DEPTH));
+        partition_ready[q] <= permit && (grant == 2'(q));
       end
+      ready_source <= grant;
+      permit_previous <= |partition_ready;
+      previous_source <= ready_source;
+      permit_arriving <= permit_previous;
+      source <= previous_source;
     end
   end
 
