@@ -265,7 +265,7 @@ SIM_NETLISTS = $(NETLIST) $(if $(filter meltwater,$(LEVEL)),$(PARTITION_NETLIST)
 SIM_DEFINES = $(if $(filter meltwater,$(LEVEL)),+define+LEVEL_MELTWATER)
 # flops each chain is expected to hold, within 10%, as measured on the placed netlists
 SCAN_EXPECT_lane_partition := 0-3=539
-SCAN_EXPECT_meltwater := 0-15=539 16=706 17=108
+SCAN_EXPECT_meltwater := 0-15=539 16=723 17=109
 
 .PHONY: scan-shift reset-x scan-shift-faults reset-x-faults
 

@@ -11,7 +11,9 @@ of the first full pass to GDS, rows F7 to F10 from a review of the
 signed-off block before release, and rows F11 and F12 from faults of the
 project's own checks that the library update to the kit's Liberty 0.1.4
 brought out, and rows G1 to G10 from two reviews of the specification's
-section on the speed grade at 125 MHz, made before its RTL patch. A row whose covering run does
+section on the speed grade at 125 MHz, made before its RTL patch, and rows P1
+and P2 from faults of the top's RTL seen at the block's ports after release
+1.3, mended in release 1.4. A row whose covering run does
 not exist yet says that it is open. Whether a run passes is shown by the
 sign-off report of its level.
 
@@ -424,3 +426,27 @@ sign-off report of its level.
      - low
      - The figure was taken out of the specification; no decision used it.
      - none needed
+   * - P1
+     - ``readout_ready`` held high through a readout: ``readout_valid`` fell
+       for two cycles after beats 1,023, 2,047 and 3,071, so beat 4,095
+       left 4,101 cycles after beat 0. The merge permitted the next partition
+       only once the last beat of the one before had arrived, and a
+       partition answers a permit two cycles later.
+     - medium
+     - The merge counts each partition's beats received and permits in
+       flight, moves on at 1,024, and takes each beat from the partition
+       that it permitted two cycles before. A permit that finds no beat is
+       given back to its partition.
+     - ``test=resets`` and ``test=workload`` (beat 4,095 exactly 4,095
+       cycles after beat 0, with the start latency printed)
+   * - P2
+     - The master idles on this slave (HSEL high, HTRANS IDLE) through a
+       fabric reset. At the end of the reset the IDLE's data phase got the
+       two-cycle ERROR, because nothing that survived the reset told a
+       held transfer from an IDLE.
+     - medium
+     - A register that the fabric reset does not clear records, at every
+       edge with ``ahb_hready`` high, whether a NONSEQ or SEQ transfer to
+       this slave was sampled. The ERROR is given only when it is set.
+     - ``test=resets`` (IDLE and BUSY through resets of 3, 5 and 8 cycles,
+       and the held transfers of the table Fabric reset alone)

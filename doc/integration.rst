@@ -382,7 +382,8 @@ Core reset alone
 
 Fabric reset alone
   The slave gives wait states and takes no transfer. A transfer held across
-  the reset ends with the two-cycle ERROR once the reset ends. A write to a
+  the reset ends with the two-cycle ERROR once the reset ends, and an IDLE or
+  BUSY whose data phase spans the reset gets OKAY. A write to a
   core register among them has taken effect once if the core had taken its
   request, and otherwise not at all, so the ERROR does not tell whether the
   write was performed. ``irq``, IRQ_STATUS and IRQ_ENABLE read low and 0,

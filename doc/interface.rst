@@ -703,8 +703,10 @@ which also sets the operation's done bit in IRQ_STATUS.
        parsed the run's last end code
    * - readout
      - every count has been cleared and beat 4,095 has transferred
-     - 4,096 cycles plus the start latency with ``readout_ready`` high (to be
-       measured by the sequence run)
+     - with ``readout_ready`` high, beat 0 at the fourth or fifth
+       ``core_clk`` edge after the fabric edge that ends the CONTROL write's
+       data phase, and the other beats on the 4,095 edges that follow, so
+       4,101 cycles at most
    * - clear
      - every count is 0
      - STATUS busy for 520 cycles
@@ -854,11 +856,12 @@ in another domain.
        ERROR. A write to a core register among them has taken effect once
        if the core had taken its request, and otherwise none
    * - end of the reset
-     - the slave always gives the two-cycle ERROR once, which only a held
-       transfer sees. If ``ahb_hready`` is high at an edge while
-       ``ahb_hreadyout`` is low, no data phase of this slave is waiting,
-       so the ERROR is dropped and an address phase at that edge is served
-       normally
+     - the slave gives the two-cycle ERROR only to a held transfer, a
+       NONSEQ or SEQ transfer to this slave whose data phase is still waiting.
+       The data phase of an IDLE or BUSY, or of a transfer to another slave,
+       gets OKAY once the wait states of the reset end. If ``ahb_hready`` is
+       high at an edge while ``ahb_hreadyout`` is low, an address phase at
+       that edge is served normally
    * - ``irq``, IRQ_STATUS, IRQ_ENABLE
      - low, 0 and 0. Causes that the core raises during the reset, or
        shortly before it, may be set when it ends

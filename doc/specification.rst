@@ -115,8 +115,8 @@ Units and pipeline
        ``laneN_ready``
    * - ``readout_merge``
      - top
-     - takes partitions 0 to 3 in turn into a two-entry queue and drives the
-       registered readout port
+     - permits partitions 0 to 3 in turn, 1,024 beats each, and drives the
+       registered readout port through a three-entry queue
    * - ``frame_sequencer``
      - top
      - start arbitration, commands to the partitions, operation end, frame
@@ -467,10 +467,23 @@ Run
 
 Readout
   Each partition reads its 4,096 counts as 1,024 beats and clears each SRAM
-  word once it has passed on both beats that carry it. ``readout_merge`` takes the
-  partitions in order through a two-entry queue and drives 4,096 beats. With
-  ``readout_ready`` held high the readout must take 4,096 cycles plus its
-  start latency. The figure is to be measured, and no run prints it yet.
+  word once it has passed on both beats that carry it. A partition sends a
+  beat two cycles after each cycle in which its ready is high, and only once
+  its first words have been read. ``readout_merge`` permits the partitions in
+  order, 1,024 beats each, and takes each arriving beat from the partition
+  that it permitted two cycles before into a three-entry queue ahead of the
+  port register. It counts a partition's beats received and permits in
+  flight, and moves on to the next partition once they reach 1,024, so the
+  next partition's first beat follows the last beat of the one before. A
+  permit is given only while the queue has room for every beat in flight. A
+  permit that finds no beat, before partition 0's first words are read, is
+  given back to that partition. Each later partition has read its first words
+  long before its turn, so every permit that it gets is answered. With
+  ``readout_ready`` held high the 4,096 beats leave on consecutive cycles, and
+  beat 0 leaves at the fourth or fifth ``core_clk`` edge after the fabric edge
+  that ends the CONTROL write's data phase, so the readout takes 4,100 or
+  4,101 cycles (``FIGURE readout_start_latency_cycles`` and
+  ``FIGURE readout_cycles`` of the ``resets`` and ``workload`` runs).
 
 Clear
   Each partition writes 0 to every word of its four banks, one word of every
