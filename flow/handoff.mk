@@ -22,8 +22,8 @@ handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(RELEASE_FINAL_$1)/$1_$(mode).sd
 
 .PHONY: corner-spef spef-compare handoff-sdc handoff-sdc-check handoff-sdc-check-faults handoff
 
-# corner parasitics of release 1.0's final layouts, which its views read; the
-# released design's come from flow/eco.mk
+# corner parasitics of each level's own final layout, which its views read;
+# those of the partition after its ECO come from flow/eco.mk
 # One extraction with the flow's rules and the kit's cut resistances, scaled
 # to each corner as sign-off scales its own.
 corner-spef: $(foreach level,$(HANDOFF_LEVELS),$(call corner_spefs,$(level)))
@@ -115,6 +115,9 @@ HANDOFF_MAP_FILES := $(foreach net,VDD VSS,ir_drop_$(net).png ir_drop_$(net).csv
   current_density_$(net).png current_density_$(net).csv) summary.txt
 # a level whose partition was rebuilt after it is stale as a whole
 HANDOFF_PARTS_meltwater := lane_partition
+# where each level's released layout comes from
+handoff_origin_lane_partition = ECO eco/lane_partition.tcl (library update) on release 1.0's final layout $$(sha256sum < build/lane_partition/final/final.def | cut -c1-64)
+handoff_origin_meltwater = laid out from synthesis on the partition's views after its ECO
 # $(call handoff_sources,level): hand-off name and the file it is copied from
 handoff_sources = $1.gds:$(RELEASE_FINAL_$1)/final.gds $1.lef:$(RELEASE_VIEWS_$1)/$1.lef $1.v:$(RELEASE_FINAL_$1)/final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib:$(RELEASE_VIEWS_$1)/$1_$(corner).lib \
@@ -144,7 +147,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call corner_spefs,$(level)) $(call 
 	    { echo "FAIL $(level) hand-off: the maps were drawn on '$(MAPS_DEF_$(level))', not on the final layout"; exit 1; }; \
 	  { echo "$(level) hand-off"; echo "commit $$commit"; \
 	    echo "final layout $$(sha256sum < $(RELEASE_FINAL_$(level))/final.def | cut -c1-64) ($(RELEASE_FINAL_$(level))/final.def)"; \
-	    $(if $(HANDOFF_ORIGIN),echo "$(HANDOFF_ORIGIN)",echo "ECO eco/$(level).tcl (library update) on release 1.0's final layout $$(sha256sum < build/$(level)/final/final.def | cut -c1-64)"); \
+	    $(if $(HANDOFF_ORIGIN),echo "$(HANDOFF_ORIGIN)",echo "$(handoff_origin_$(level))"); \
 	    echo "cell Liberty revision $(RELEASE_LIB_REVISION) (the kit's own), which sign-off reads, in every timing view and constraint here"; \
 	    if [ $$changed -eq 0 ]; then echo "work tree clean"; \
 	    else echo "work tree not clean: $$changed paths differ from the commit"; git status --porcelain | sed 's/^/  /'; fi; \
