@@ -31,7 +31,7 @@ GRADE_VARS = PARTITION=$(GRADE_PARTITION) PARTITION_SDC=$(GRADE_CONSTRAINTS)/lan
   TOP=$(GRADE_TOP) TOP_SDC=$(GRADE_CONSTRAINTS)/meltwater_func.sdc TOP_RTL="$(addprefix $(GRADE)/,$(TOP_RTL))" \
   TOP_PARTITION_DIR=$(GRADE)/lane_partition TOP_PARTITION_FINAL=$(GRADE)/lane_partition/final \
   TOP_PARTITION_VIEWS=$(GRADE)/lane_partition/views TOP_GRID_SCRIPT=$(GRADE_TOP_GRID) \
-  TOP_ECO_SCRIPT=$(GRADE_TOP_ECO) TOP_SHIFT_HOLD_SCRIPT=$(GRADE_TOP_SHIFT_HOLD) \
+  TOP_ECO_SCRIPT=$(GRADE_TOP_ECO) TOP_SHIFT_HOLD_SCRIPT=$(GRADE_TOP_SHIFT_HOLD) TOP_REPAIR_AIMS=$(GRADE_SOURCE)/flow/meltwater/repair_aims.tcl \
   TIMING_LIB_DIR=$(RELEASE_LIB_DIR) \
   RELEASE_FINAL_lane_partition=$(GRADE)/lane_partition/final RELEASE_FINAL_meltwater=$(GRADE)/meltwater/final \
   RELEASE_VIEWS_lane_partition=$(GRADE)/lane_partition/views RELEASE_VIEWS_meltwater=$(GRADE)/meltwater/views \

@@ -104,11 +104,13 @@ $(TOP)/layout/route.sha256: $(TOP)/layout/cts_shift.def $(TOP_COMMON) flow/meltw
 $(TOP)/layout/route.def: $(TOP)/layout/route.sha256
 	$(TOP_LAYOUT_ENV) $(TOP_RUN) $(call layout,flow/meltwater/route.tcl,$(@D)/route.log)
 TOP_ECO_SCRIPT ?= flow/meltwater/eco.tcl
-$(TOP)/layout/eco.sha256: $(TOP)/layout/route.def $(TOP_COMMON) $(TOP_REPAIR) $(TOP_ECO_SCRIPT) FORCE
+TOP_REPAIR_AIMS ?= flow/meltwater/repair_aims.tcl
+$(TOP)/layout/eco.sha256: $(TOP)/layout/route.def $(TOP_COMMON) $(TOP_REPAIR) $(TOP_ECO_SCRIPT) $(TOP_REPAIR_AIMS) FORCE
 	$(hash_inputs)
 $(TOP)/layout/eco.def: $(TOP)/layout/eco.sha256
 	$(foreach corner,$(TOP_STAGE_CORNERS),\
-	  $(TOP_LAYOUT_ENV) ECO_CORNER=$(corner) $(TOP_RUN) $(call layout,$(TOP_ECO_SCRIPT),$(@D)/eco_$(corner).log);)
+	  $(TOP_LAYOUT_ENV) ECO_CORNER=$(corner) REPAIR_AIMS=$(TOP_REPAIR_AIMS) $(TOP_RUN) \
+	  $(call layout,$(TOP_ECO_SCRIPT),$(@D)/eco_$(corner).log);)
 $(TOP)/final/inputs.sha256: $(TOP)/layout/eco_shift.def $(TOP_COMMON) flow/meltwater/final.tcl FORCE
 	$(hash_inputs)
 $(TOP)/final/final.def: $(TOP)/final/inputs.sha256

@@ -81,9 +81,9 @@ proc tighten_load_limits {share} {
 set ::tightened_pins [dict create]
 
 # The last setup, hold, slew and capacitance misses, repaired on the routed
-# database with scan_en free. The slow pass aims 0.15 ns over zero, with 12%
-# on the wires near that target for sign-off's 1.12 times the extracted
-# capacitance there. The fast
+# database with scan_en free. The slow pass aims at the setup goal plus
+# 0.05 ns (repair_aims.tcl of the build), with 12% on the wires near that
+# target for sign-off's 1.12 times the extracted capacitance there. The fast
 # pass aims at the hold goal of 0.09 ns plus sign-off's largest shortfall
 # against these sessions, 0.022 ns, rounded up. A second round takes the
 # buffers that the first one added.
@@ -94,7 +94,8 @@ if {$corner eq "fast"} {
   find_scan_port_paths
   keep_scan_port_paths
 }
-set setup_margin [dict get {slow 0.15 fast 0.0} $corner]
+source $::env(REPAIR_AIMS)
+set setup_margin [dict get [list slow $setup_aim fast 0.0] $corner]
 set hold_margin [dict get {slow 0.0 fast 0.115} $corner]
 set wire_share [dict get {slow 0.12 fast 0.0} $corner]
 tighten_load_limits 0.15
