@@ -991,11 +991,13 @@ budgets, the IR-drop shares, the routing layers, the cell ceilings and the
 kit's cell Liberty 0.1.4. The grade is a new implementation from synthesis on
 release 1.1's floorplan, built in ``build/grade_125mhz/`` and signed off with
 ``signoff/lane_partition_125mhz.toml`` and ``signoff/meltwater_125mhz.toml``.
-Release 1.1 stays the signed-off design and rebuilds unchanged, so every
+The 117.5 MHz design is built and signed off unchanged beside it, so every
 difference is set for the grade alone: constraints in
 ``constraints/grade_125mhz/``, an RTL change as a patch in
 ``grade_125mhz/rtl/`` that make applies to a copy of ``rtl/``, flow scripts in
-``grade_125mhz/flow/`` where a stage differs, and 8.0 ns in every bench run
+``grade_125mhz/flow/`` where a stage differs (the top's scan shift and routed
+repair stages, proved on the grade, serve both since release 1.4), and 8.0 ns
+in every bench run
 through the benches' ``+period_ns`` plusarg, so that the power workload toggles
 at 125 MHz. Scan shift and the four-state reset time nothing and take no
 period.

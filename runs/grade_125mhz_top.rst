@@ -8,7 +8,7 @@ STAGES=top-image`` (commit 94fad61's build).*
 
 The grade's top is built from synthesis at 8.0 ns on release 1.1's floorplan
 and closed by its own ECO and scan-shift stages
-(``grade_125mhz/flow/meltwater/eco.tcl`` and ``shift_hold.tcl``). Release
+(``eco.tcl`` and ``shift_hold.tcl``, which release 1.4 moved to ``flow/meltwater/`` for both grades). Release
 1.1's stages, run on the grade, left the top 0.44 ns short of its setup goal.
 The cause was not the period but the repair sessions: they saw the ports'
 budgets from another reference register than sign-off does, and put 1.4 ns of
