@@ -61,10 +61,16 @@ if {$::env(STAGE) eq "cts"} {
   # delay a kept capture and would stop there, so those hold checks wait for
   # a second round, in which only the net into each capture flop is free, to
   # spare its setup in the functional mode.
+  # Both rounds use buffers. A delay cell that the first round put on
+  # ahb_hrdata[18]'s port buffer drove 117 fF in 0.71 ns at the slow corner
+  # and left the TAP's EXTEST path to that port +0.218 ns in scan shift.
   set hold_margin 0.115
   set wire_share [dict get {slow 0.12 fast 0.0} $corner]
   set_false_path -hold -to $::scan_port_captures
+  set delay_cells [get_lib_cells sg13g2_dlygate*]
+  set_dont_use $delay_cells
   repair_on_extracted_wires_with_share 0.0 $hold_margin $wire_share -skip_design
+  unset_dont_use $delay_cells
   unset_path_exceptions -hold -to $::scan_port_captures
   foreach capture $::scan_port_captures {
     unset_dont_touch [get_nets -of_objects $capture]
@@ -72,12 +78,11 @@ if {$::env(STAGE) eq "cts"} {
 
   # Hold delay on a capture costs its functional setup at the slow corner
   # about 2.5 times over, and those paths have only a few tenths of a ns, so
-  # the second round uses buffers, whose steps are finer than the delay
-  # cells'. At 0.14 ns with delay cells it gave lane2_data[21]'s capture a
-  # sg13g2_dlygate4sd1_1 (0.385 ns slow), which left +0.070 ns of functional
-  # setup. At 0.12 ns, readout_ready's capture, read here just under the aim,
-  # took a buffer that left it +0.023 ns.
-  set delay_cells [get_lib_cells sg13g2_dlygate*]
+  # buffers are used, whose steps are finer than the delay cells'. At 0.14 ns
+  # with delay cells it gave lane2_data[21]'s capture a sg13g2_dlygate4sd1_1
+  # (0.385 ns slow), which left +0.070 ns of functional setup. At 0.12 ns,
+  # readout_ready's capture, read here just under the aim, took a buffer that
+  # left it +0.023 ns.
   set_dont_use $delay_cells
   repair_on_extracted_wires_with_share 0.0 $hold_margin $wire_share -skip_design
   unset_dont_use $delay_cells
