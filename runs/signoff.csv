@@ -70,6 +70,8 @@ lane_partition_library_update,bench_peak_to_ns,36529
 lane_partition_library_update,bench_pitch2_hits_per_kcycle,8000
 lane_partition_library_update,bench_pitch4_hits_per_kcycle,4000
 lane_partition_library_update,bench_random_hits_per_kcycle,11400
+lane_partition_library_update,bench_readout_cycles,4100
+lane_partition_library_update,bench_readout_start_latency_cycles,4
 lane_partition_library_update,cell_area_um2,294626
 lane_partition_library_update,core_area_um2,1.17029e+06
 lane_partition_library_update,die_area_um2,1.19652e+06
