@@ -11,38 +11,41 @@ interfaces, and feeds it from the chip grid through TopMetal2 taps on the
 other three edges. Signals route on Metal1 to Metal5 and supplies on
 TopMetal1 and TopMetal2. Port behaviour is defined in the Interface.
 
-Release 1.1
+Release 1.4
 -----------
 
-Release 1.1 is release 1.0's layout of both levels, timed with the kit's own
-standard-cell Liberty, revision 0.1.4, in place of the flow platform's copy,
-revision 0.1.3, and repaired for it by an ECO on each level's final database
-(run record "Library update to the kit's cell Liberty 0.1.4"). For the
-chip's top owner:
+Release 1.4 is the released design at 117.5 MHz. Its partition is release
+1.1's: release 1.0's layout, timed with the kit's own standard-cell Liberty,
+revision 0.1.4, in place of the flow platform's copy, revision 0.1.3, and
+repaired for it by an ECO on its final database (run record "Library update
+to the kit's cell Liberty 0.1.4"). Its top is laid out again from synthesis
+on that partition's views, with the mended readout merge and AHB-Lite slave
+(run record "Release 1.4"). For the chip's top owner:
 
 * Every timing view, hand-off SDC and the flat timing name revision 0.1.4,
-  and so does ``MANIFEST.txt``, which also names the ECO and release 1.0's
-  final layout.
-* Pins, pin order, outline, supply taps, grid and clock trees are those of
-  release 1.0. The ECO added cells named ``eco_*`` (157 in each partition,
-  347 at the top, most of them hold buffers) and resized 83 cells in each
-  partition and one at the top. It moved 54 logic cells of the partition
-  along their rows, and none at the top.
-* Worst slack at sign-off with 0.1.4: setup +0.352 ns in the partition and
-  +0.282 ns at the top, hold +0.110 ns and +0.109 ns. The partition's mean
-  clock arrival at its ``core_clk`` pin is unchanged (1.362, 0.869 and 0.584
-  ns at the slow, typical and fast corners).
-* The top's mean clock arrivals with 0.1.4 differ from those that section
-  Clock latency gives with 0.1.3 by up to 0.2 ns: ``core_clk`` 2.868, 1.827 and
-  1.224 ns, ``fabric_clk`` 2.793, 1.746 and 1.188 ns, ``tck`` 2.792, 1.806
-  and 1.252 ns in ``func`` and 2.845, 1.819 and 1.236 ns in ``shift``, at
-  the slow, typical and fast corners (figures ``clock_arrival_*`` of the
-  whole run of ``meltwater_library_update``, report of 2026-12-21 07:14 UTC,
-  verdict PASS).
-* Power at the peak window is 50.48 mW for each partition and 208.8 mW for
-  the block (release 1.0: 50.32 and 208.1 mW), and the VDD drop at the top
-  0.913% (0.909%). The sections below give release 1.0's figures, and
-  this list the ones that release 1.1 changed by more than 1%.
+  and so does ``MANIFEST.txt``, which also names where each level's layout
+  comes from.
+* Pins, pin order, outline, supply taps and grid are those of release 1.0 at
+  both levels, and the partition's placement and clock tree too. The
+  partition's ECO added 157 cells named ``eco_*``, resized 83 cells and moved
+  54 logic cells along their rows. The top's cells, routes and clock trees
+  are new, so no view of the top from release 1.1 may be reused.
+* With ``readout_ready`` held high the beats of a readout leave on 4,096
+  consecutive cycles, and an IDLE or BUSY on the block held through a fabric
+  reset gets OKAY (Interface, sections Operations and Resets).
+* The partition's worst slack at sign-off is setup +0.352 ns and hold +0.110
+  ns, and its mean clock arrival at its ``core_clk`` pin 1.362, 0.869 and
+  0.584 ns at the slow, typical and fast corners.
+* The top's mean clock arrivals at the slow, typical and fast corners are
+  ``core_clk`` 3.014, 1.970 and 1.363 ns, ``fabric_clk`` 2.755, 1.709 and
+  1.147 ns, and ``tck`` 2.825, 1.785 and 1.204 ns in ``func`` and 3.018,
+  1.933 and 1.315 ns in ``shift`` (figures ``clock_arrival_*`` of release
+  1.4's run). They replace those of section Clock latency, which are release
+  1.0's.
+* Power at the peak window is 50.48 mW for each partition and 209.0 mW for
+  the block, and the static drop at the top 0.931% on VDD and 0.672% on VSS
+  at 1.0 x peak. The sections below give release 1.0's figures where this
+  list does not.
 
 Speed grade at 125 MHz
 ----------------------
@@ -63,6 +66,10 @@ the chip's top owner:
   and the Liberty revision.
 * Release 1.3 lays out the grade's top again and keeps its partition. The
   partition's views of release 1.2 still hold, and the top's do not.
+* Releases 1.2 and 1.3 were made before release 1.4 and do not carry its
+  mends. A readout of the grade leaves two idle cycles after beats 1,023,
+  2,047 and 3,071 with ``readout_ready`` high, and an IDLE on the block held
+  through a fabric reset gets the two-cycle ERROR.
 * The top's grid adds a TopMetal1 bridge beside the VDD strap of each channel
   and side margin, between the strip's top VDD TopMetal2 strap (y = 168.78
   um) and the next one above (y = 208.78 um). The taps are unchanged.
@@ -618,20 +625,20 @@ including those between the core, fabric and TAP trees, are timed in
    * - 16
      - ``scan_in[16]`` to ``scan_out[16]``
      - the top's core-domain flops
-     - 706
+     - 723
    * - 17
      - ``scan_in[17]`` to ``scan_out[17]``
      - the top's fabric-domain flops
-     - 108
+     - 109
 
-The 18 chains hold 9,438 scan flops, and the longest sets a load at 706
+The 18 chains hold 9,456 scan flops, and the longest sets a load at 723
 ``tck`` cycles. The partition's chains are stitched by its placement step
 (``make place``) and the top's by ``make top-place``, which print the lengths
 above for the current build. ``make scan-shift`` traces every chain in the
 final netlists and shifts a pseudo-random pattern through all of them at
-once. On the final netlists before the boundary-scan register, every chain
-gave the pattern back after exactly the length above, and no chain ended on a
-synchronizer's first stage. It has not been run on the current netlists. No
+once. On the final netlists of release 1.4, every chain gave the pattern
+back after exactly the length above, and no chain ended on a synchronizer's
+first stage. No
 chain crosses a level or mixes clock trees. The RTL ties ``scan_out`` low,
 so only the netlists after stitching shift.
 
@@ -755,9 +762,9 @@ The following were not checked, or only in part:
 * Flat timing and the sign-off timing apply no crosstalk.
 * Power leaves out glitches, because the workload's simulation has no cell
   delays, and is taken at the typical corner only.
-* The top's VDD drop, 0.909% at 1.0 x peak, is close to its 0.96% limit
-  along the whole strip. Its cause was not traced (run record "Strip row
-  cuts between the TopMetal1 straps").
+* The top's VDD drop, 0.931% at 1.0 x peak in release 1.4 (0.909% in
+  release 1.0), is close to its 0.96% limit along the whole strip. Its cause
+  was not traced (run record "Strip row cuts between the TopMetal1 straps").
 * The partition's setup margin rests on one placement, and no second seed
   was tried (run record "Partition outline at 52%").
 * Three surviving mutants at the top are argued equal to the design by
@@ -778,3 +785,14 @@ The following were not checked, or only in part:
 * Equivalence runs with unknown values in the RTL as don't-cares and without
   the rule that pairs registers by reset value.
 * The IDCODE manufacturer field is 0 until the chip integrator sets it.
+* The AHB-Lite slave's record of a held transfer has no reset. It is set or
+  cleared at the first ``fabric_clk`` edge with ``ahb_hready`` high, so if
+  ``ahb_hready`` follows this slave's ``ahb_hreadyout`` through the whole
+  power-up reset, the first release may give the two-cycle ERROR to a data
+  phase that no transfer holds. An interconnect that drives HREADY high
+  during its own reset avoids it. The four-state reset run ties
+  ``ahb_hready`` high and does not show the case.
+* The readout merge takes a partition's beat two cycles after each permit,
+  and once a partition has sent its first beat every permit must find one.
+  The partition's readout engine gives that, which the testbench shows with
+  ``readout_ready`` high, at 70% and at 40%, and no proof covers.

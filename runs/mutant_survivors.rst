@@ -352,3 +352,26 @@ left the same survivors. Sign-off did not set mutant 105 aside this time and
 counted it as a survivor, so the top's control draw caught 17 of 20 (limit
 70%). Mutant 105 is equal by the reasoning above and not proved, and the
 testbench was not changed for it.
+
+Release 1.4
+-----------
+
+Release 1.4's run (commit ``c995065``, run ``release-1.4``) changed the top's
+RTL, so the top's draw is new. The partition's draw caught 26 of 30 and 20
+of 20, with the top's bench. The top's caught 29 of 30 (two more proved
+equivalent by sign-off) and 16 of 20 in control logic, against limits of 85%
+and 70%. Its survivors are mutant 7 (a clock gate's test enable inverted),
+100 (``u_mbist.address[1]`` stuck at 1, proved equal above as
+``mbist_idle_address``), 101 (a partition's reset synchronizer never reset)
+and 108 (``group_valid`` never reset), all of earlier draws, and one new
+one:
+
+* Mutant 98 holds bit 6 of ``u_readout_merge.grant_count`` at 0 in the
+  decrement that gives back a permit that found no beat. A permit finds no
+  beat only before partition 0's first words are read or while partition 0
+  is idle, and then the count holds only the permits in flight, at most 2,
+  so bit 6 is already 0. The mutant is equal by this reasoning and not
+  proved. The decrement itself (``rtl/readout_merge.sv`` lines 110 and 111)
+  is never run by the bench, because the queue always has room when such a
+  permit returns, and it is listed in the README as a line that no run
+  covers. The testbench was not changed for it in this release.

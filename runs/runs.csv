@@ -114,3 +114,11 @@ recovery-f,5262 top,d with the slow scan-shift pass at 0.115 ns (commit 7c3a7e9;
 release-1.3-try-1,15595 partition / 5262 top,clean make grade-signoff of e07b078 with --release beside the top's 862-rule DRC and continuous integration; the machine ran out of memory and stopped the partition's sign-off,,,,,,,,,doc/releases.rst (Release 1.3)
 release-1.3-try-2,15595 partition / 5262 top,clean make grade-signoff of e07b078 with --release (19 of 20 steps; the top's clock-mux bad input for scan shift changed nothing),0.315 partition / 0.132 top (sign-off),0.00,,,0.120 / 0.098,0,0,135634,doc/releases.rst (Release 1.3)
 release-1.3,15595 partition / 5262 top,clean make grade-signoff of cf9fd29 with --release (20 of 20 steps; SIGNOFF PASS at both levels; 113 min),0.315 partition / 0.132 top (sign-off),0.00,,,0.120 / 0.098,0,0,135634,doc/releases.rst (Release 1.3)
+release-1.4-a,5325 top,top laid out again on the mended RTL with release 1.0's stages (both corners a session); quick sign-off,0.135 func / 0.661 shift (sign-off),,,,-0.107,,,134052,release_1.4.rst
+release-1.4-b,5325 top,the stages shared with the grade (one corner a session; slow repair aim 0.15 ns); quick sign-off,0.783 func / 0.615 shift (sign-off),,,,0.102,,,135557,release_1.4.rst
+release-1.4-c,5367 top,the same on the slave's second form; --record run,0.197 func / 0.218 shift (sign-off),,,,0.101,,,136720,release_1.4.rst
+release-1.4-d,5367 top,slow repair aimed at the setup goal plus 0.05 ns (0.30 ns); quick sign-off,0.669 func / 0.218 shift (sign-off),,,,0.101,,,136750,release_1.4.rst
+release-1.4-e,5367 top,buffers only in the routed scan-shift hold repair (commit 55c6f33; final DEF 524049d5); quick sign-off at 4 and 8 threads,0.669 func / 0.275 shift (sign-off),,,,0.101,,,137412,release_1.4.rst
+release-1.4-try-1,15521 partition / 5367 top,clean make signoff of db29c24 with --release; stopped in the partition's sign-off once release-1.4-c showed the top under its setup goal,,,,,,,,,doc/releases.rst (Release 1.4)
+release-1.4-try-2,15521 partition / 5367 top,clean make signoff of 7809602 with --release; stopped in the build once the shift setup of release-1.4-d was read,,,,,,,,,doc/releases.rst (Release 1.4)
+release-1.4-try-3,15521 partition / 5367 top,clean make signoff of 55c6f33 with --release; the partition's record check failed on two bench figures not yet in runs/signoff.csv (bench_readout_cycles and bench_readout_start_latency_cycles) and the run was stopped,,,,,,,,,doc/releases.rst (Release 1.4)

@@ -44,6 +44,11 @@ drawn, not as abstracts.
        deck alone (``run_drc.py --antenna_only``)
      - 13 minutes, one thread
      - 0
+   * - ``strict-antenna-top-6``
+     - release 1.4's top GDS (2026-12-22, commit 55c6f33's layout, final DEF
+       sha256 ``524049d5``), partitions drawn in, by the stricter deck
+     - 19 minutes, one thread
+     - 0
 
 The report databases held no item. The run is a one-off look, not a check
 that the build repeats, and the partition's own GDS was not given it.
