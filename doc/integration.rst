@@ -753,9 +753,11 @@ written with them. The views are made as follows.
 Known limitations
 -----------------
 
-Both levels of release 1.1 pass their whole sign-off, the partition in the
-report of 2026-12-21 06:38 UTC and the top in the report of 07:14 UTC, each
-DRC with the kit's extra rules. ``signoff/pending`` has no open item.
+Both levels of release 1.4 pass their whole sign-off with the release bars,
+the partition in the report of 2026-12-22 23:43 UTC and the top in the
+report of 2026-12-23 00:42 UTC, the top's DRC with all 862 rules and the
+partition's with the kit's extra rules in a run of its own (00:01 UTC).
+``signoff/pending`` has no open item.
 
 The following were not checked, or only in part:
 
