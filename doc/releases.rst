@@ -5,9 +5,9 @@ A release of Meltwater-SFE is a commit on which a release run from a clean
 checkout passed every step: the build of both levels, their whole sign-offs
 with the release bars (``SIGNOFF_RUN_FLAGS="--release -j 8"``), every project
 check with its bad inputs, and the hand-off. A release is
-named by its commit. The tags ``v1.0`` to ``v1.3`` mark the same
+named by its commit. The tags ``v1.0`` to ``v1.4`` mark the same
 commits, but a checkout made from the landed main may hold no tags. Release
-1.1 is the headline release of the README, release 1.2 is the 125 MHz speed
+1.4 is the headline release of the README, release 1.2 is the 125 MHz speed
 grade, and release 1.3 is the same grade with its top laid out again.
 
 .. list-table:: Releases
@@ -41,6 +41,12 @@ grade, and release 1.3 is the same grade with its top laid out again.
      - ``lane_partition_125mhz``, ``meltwater_125mhz``
      - ``release-1.3``, 2026-12-22 from 04:26 UTC, 113 minutes, 20 of 20
        steps
+   * - 1.4
+     - ``c995065``
+     - 8.51 ns
+     - ``lane_partition_library_update``, ``meltwater_release_1_4``
+     - ``release-1.4``, 2026-12-22 from 23:08 UTC, both whole sign-offs
+       passed; see section Release 1.4
 
 
 RTL freeze
@@ -60,11 +66,97 @@ failing test. The changes since the freeze are these.
    * - The TAP gains a 290-cell boundary-scan register, EXTEST and
        SAMPLE/PRELOAD, and ``tdo_en`` (top only)
      - without them it was not an IEEE 1149.1 TAP (Design review, row F3)
+   * - ``readout_merge`` permits the next partition while the last beats of
+       the one before are on their way, and ``ahb_slave`` records in a
+       register that the fabric reset does not clear whether a held transfer
+       is its own (top only, release 1.4)
+     - a readout with ``readout_ready`` high took 4,101 cycles from beat 0 to
+       beat 4,095, and an IDLE held through a fabric reset got ERROR; the
+       ``resets`` and ``workload`` runs failed on both (Design review, rows
+       P1 and P2)
 
 The 125 MHz grade applies its own RTL patch to a copy of the RTL, which
 splits the parser's table clock gate into 40 gates (Integration notes,
-section Speed grade at 125 MHz).
+section Speed grade at 125 MHz). Releases 1.2 and 1.3 of the grade were made
+before release 1.4's change and do not carry it. ``make grade`` on a later
+commit builds the grade with it, and that build has not been signed off.
 
+
+Release 1.4: readout rate and fabric reset
+------------------------------------------
+
+Release 1.4 mends two faults of the top's RTL (Design review, rows P1 and
+P2). With ``readout_ready`` held high a readout's 4,096 beats now leave on
+consecutive cycles, where release 1.1 left two idle cycles at each switch of
+partition, and an IDLE or BUSY on the block held through a fabric reset gets
+OKAY, where it got the two-cycle ERROR. The partition is release 1.1's
+(final DEF sha256 ``098e9133``). The top is laid out again from synthesis on
+the same floorplan, pins and grid, with the scan shift and routed repair
+stages that the grade's recovery proved, its slow routed repair aimed at the
+setup goal plus 0.05 ns, and buffers only in its routed scan-shift hold
+repair (`runs/release_1.4.rst <../runs/release_1.4.rst>`__). Its final DEF is
+``524049d5``. The top's library update ECO of release 1.1 is no longer built.
+
+Release 1.4 is commit ``c995065``. It was made by a run of
+
+.. code-block:: text
+
+   make -j3 signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4
+
+from a clean checkout of commit ``f33cece``, started on 2026-12-22 at 23:08
+UTC. Before the top's sign-off began, the checkout was brought to
+``c995065``, which adds only the top's rows of ``runs/signoff.csv`` that its
+record check reads. The run built both levels and passed its first ten steps:
+the build, the whole sign-off of ``lane_partition_library_update`` with the
+release bars (SIGNOFF PASS, 31 checks, report of 23:43 UTC), the partition's
+DRC with the kit's extra rules, the whole sign-off of ``meltwater_release_1_4``
+with the release bars (SIGNOFF PASS, 31 checks, the DRC with all 862 rules,
+report of 00:42 UTC), the SRAM clock lead, flat timing and current density,
+each with its bad inputs. Its check lines are in `runs/release_1.4.rst
+<../runs/release_1.4.rst>`__, section Release run. Its power window was still
+running when this record was written, so the run's last line is not
+recorded here. The remaining five steps (the power window and its bad input,
+the scan shift and four-state reset simulations with their bad inputs,
+``make handoff`` with its SDC check, 69 of 69, and the bad inputs of the SDC
+check and of the maps) passed in a checkout of the same commits on the same
+final layouts (DEF sha256 ``098e9133`` and ``524049d5``), from 00:43 to 01:32
+UTC.
+
+.. list-table:: Release 1.4, run ``release-1.4`` of commit ``c995065``
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - ``lane_partition``
+     - ``meltwater``
+   * - Setup slack, slow corner, 5% OCV
+     - goals +0.20 ns partition, +0.25 ns top
+     - +0.352 ns
+     - +0.669 ns func, +0.275 ns shift
+   * - Hold slack, every corner
+     - goal +0.09 ns
+     - +0.110 ns
+     - +0.111 ns func, +0.101 ns shift
+   * - Flat timing
+     - goal +0.10 ns setup, positive hold
+     -
+     - setup +0.256 ns func, +0.194 ns shift; hold +0.093 ns (shift, fast)
+   * - Static IR drop at 1.0 x peak
+     - 0.64% partition, 0.96% top
+     - 0.059%
+     - VDD 0.931%, VSS 0.672%
+   * - Power over the peak window
+     - heavier of accumulation and March B
+     - 50.48 mW
+     - 208.98 mW (March B 81.76 mW)
+   * - Current density at 1.25 x peak
+     - under 70%
+     - 19.9%
+     - 32.0%
+   * - Cell area of the top
+     -
+     -
+     - 137,412 um2, 5,367 cells of synthesis
 
 Release 1.3: recovery of the grade's top
 ----------------------------------------
