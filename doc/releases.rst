@@ -45,8 +45,8 @@ grade, and release 1.3 is the same grade with its top laid out again.
      - ``c995065``
      - 8.51 ns
      - ``lane_partition_library_update``, ``meltwater_release_1_4``
-     - ``release-1.4``, 2026-12-22 from 23:08 UTC, both whole sign-offs
-       passed; see section Release 1.4
+     - ``release-1.4``, 2026-12-22 from 23:08 UTC, 155 minutes, 16 of 16
+       steps
 
 
 RTL freeze
@@ -103,24 +103,20 @@ Release 1.4 is commit ``c995065``. It was made by a run of
 
    make -j3 signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4
 
-from a clean checkout of commit ``f33cece``, started on 2026-12-22 at 23:08
-UTC. Before the top's sign-off began, the checkout was brought to
-``c995065``, which adds only the top's rows of ``runs/signoff.csv`` that its
-record check reads. The run built both levels and passed its first ten steps:
-the build, the whole sign-off of ``lane_partition_library_update`` with the
-release bars (SIGNOFF PASS, 31 checks, report of 23:43 UTC), the partition's
-DRC with the kit's extra rules, the whole sign-off of ``meltwater_release_1_4``
-with the release bars (SIGNOFF PASS, 31 checks, the DRC with all 862 rules,
-report of 00:42 UTC), the SRAM clock lead, flat timing and current density,
-each with its bad inputs. Its check lines are in `runs/release_1.4.rst
-<../runs/release_1.4.rst>`__, section Release run. Its power window was still
-running when this record was written, so the run's last line is not
-recorded here. The remaining five steps (the power window and its bad input,
-the scan shift and four-state reset simulations with their bad inputs,
-``make handoff`` with its SDC check, 69 of 69, and the bad inputs of the SDC
-check and of the maps) passed in a checkout of the same commits on the same
-final layouts (DEF sha256 ``098e9133`` and ``524049d5``), from 00:43 to 01:32
-UTC.
+from a clean checkout of commit ``f33cece``, on 2026-12-22 from 23:08 UTC to
+2026-12-23 01:43 UTC, in 155 minutes. Before the top's sign-off began, the
+checkout was brought to ``c995065``, which adds only the top's rows of
+``runs/signoff.csv`` that its record check reads. The run built both levels,
+ran the whole sign-off of ``lane_partition_library_update`` with the release
+bars (SIGNOFF PASS, 31 checks, report of 23:43 UTC), the partition's DRC with
+the kit's extra rules, the whole sign-off of ``meltwater_release_1_4`` with
+the release bars (SIGNOFF PASS, 31 checks, the DRC with all 862 rules, report
+of 00:42 UTC), every project check with its bad inputs and ``make handoff``,
+whose SDC check passed 69 of 69, and ended with ``signoff: 16 passed, 0
+failed``. Its check lines are in `runs/release_1.4.rst
+<../runs/release_1.4.rst>`__, section Release run. The same project checks
+had also passed in a checkout of the same commits on the same final layouts
+(DEF sha256 ``098e9133`` and ``524049d5``).
 
 .. list-table:: Release 1.4, run ``release-1.4`` of commit ``c995065``
    :header-rows: 1

@@ -115,7 +115,7 @@ Release run
 
 Run ``release-1.4`` of the runs table: ``make -j3 signoff
 SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4`` from a clean checkout of
-commit ``f33cece``, started on 2026-12-22 at 23:08 UTC. Before the top's
+commit ``f33cece``, on 2026-12-22 from 23:08 UTC to 01:43 UTC the next day (155 minutes), ending with ``signoff: 16 passed, 0 failed``. Before the top's
 sign-off began, the checkout was brought to commit ``c995065``, which adds
 only the top's rows of ``runs/signoff.csv``. Both whole sign-offs passed with
 the release bars. The lines below are the check lines of each whole

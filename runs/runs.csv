@@ -122,4 +122,4 @@ release-1.4-e,5367 top,buffers only in the routed scan-shift hold repair (commit
 release-1.4-try-1,15521 partition / 5367 top,clean make signoff of db29c24 with --release; stopped in the partition's sign-off once release-1.4-c showed the top under its setup goal,,,,,,,,,doc/releases.rst (Release 1.4)
 release-1.4-try-2,15521 partition / 5367 top,clean make signoff of 7809602 with --release; stopped in the build once the shift setup of release-1.4-d was read,,,,,,,,,doc/releases.rst (Release 1.4)
 release-1.4-try-3,15521 partition / 5367 top,clean make signoff of 55c6f33 with --release; the partition's record check failed on two bench figures not yet in runs/signoff.csv (bench_readout_cycles and bench_readout_start_latency_cycles) and the run was stopped,,,,,,,,,doc/releases.rst (Release 1.4)
-release-1.4,15521 partition / 5367 top,clean make signoff of f33cece with --release (brought to c995065 before the top's run); SIGNOFF PASS at both levels and the first 10 of 15 steps passed; its power window was still running when recorded and the last 5 steps passed in a checkout of the same commits on the same layouts,0.352 partition / 0.275 top (sign-off),0.00,,,0.110 / 0.101,0,0,137412,doc/releases.rst (Release 1.4)
+release-1.4,15521 partition / 5367 top,clean make signoff of f33cece with --release (brought to c995065 before the top's run); 16 of 16 steps; SIGNOFF PASS at both levels; 155 min,0.352 partition / 0.275 top (sign-off),0.00,,,0.110 / 0.101,0,0,137412,doc/releases.rst (Release 1.4)

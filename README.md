@@ -27,14 +27,9 @@ fabric reset that now gets OKAY (runs/release_1.4.rst). The 125 MHz speed
 grade is signed off as release 1.3 (section Releases).
 The last column names what measured each figure: a check of the `signoff`
 command, a testbench run, a project check (`make` target) or a run record in
-`runs/`. Every figure is timed with the kit's cell Liberty 0.1.4 on the
-final layouts of commit `c995065` (DEF sha256 `098e9133` and `524049d5`). The
-sign-off figures, flat timing, the SRAM clock lead and current density come
-from run `release-1.4`, which passed both whole sign-offs with the release
-bars; the power window, scan shift, four-state reset and hand-off were run on
-the same layouts in a checkout of the same commit, while the release run's
-power window was still running ([Releases](doc/releases.rst), section
-Release 1.4).
+`runs/`. Every figure is that of run `release-1.4` of commit `c995065`,
+which passed all 16 steps of `make signoff` with the release bars, timed with
+the kit's cell Liberty 0.1.4, unless the row names another.
 
 | Target | Limit | `lane_partition` | `meltwater` | Run |
 |---|---|---|---|---|
