@@ -46,6 +46,7 @@ module ahb_slave (
   logic        hresp_q;
   logic        phase;
   logic        data_phase;
+  logic [1:0]  ready_history;
   logic [11:0] address;
   logic        write;
   logic [2:0]  size;
@@ -108,11 +109,21 @@ module ahb_slave (
   // address phase
   assign phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
 
+  // HREADY at the last two edges
+  always_ff @(posedge clock) begin
+    ready_history <= {ready_history[0], ahb_hready};
+  end
+
   // Whether the data phase in progress is a NONSEQ or SEQ transfer to this slave. It has no
-  // reset, so that at the end of a fabric reset only a held transfer gets the ERROR.
+  // reset, so that at the end of a fabric reset alone only a held transfer gets the ERROR. While
+  // the slave is in reset and sees the core in reset too, as at power-up, it is cleared at each
+  // edge with HREADY low at that edge and the two before, so that the release starts from a known
+  // value whatever HREADY did, and a transfer sampled in the reset's last edges keeps its ERROR.
   always_ff @(posedge clock) begin
     if (ahb_hready) begin
       data_phase <= phase;
+    end else if (state == RECOVER && !core_running && ready_history == 2'b00) begin
+      data_phase <= 1'b0;
     end
   end
 
