@@ -13,7 +13,8 @@ project's own checks that the library update to the kit's Liberty 0.1.4
 brought out, and rows G1 to G10 from two reviews of the specification's
 section on the speed grade at 125 MHz, made before its RTL patch, and rows P1
 and P2 from faults of the top's RTL seen at the block's ports after release
-1.3, mended in release 1.4. A row whose covering run does
+1.3, mended in release 1.4, and row P3 from a fault seen after release 1.4,
+mended in release 1.5. A row whose covering run does
 not exist yet says that it is open. Whether a run passes is shown by the
 sign-off report of its level.
 
@@ -450,3 +451,20 @@ sign-off report of its level.
        this slave was sampled. The ERROR is given only when it is set.
      - ``test=resets`` (IDLE and BUSY through resets of 3, 5 and 8 cycles,
        and the held transfers of the table Fabric reset alone)
+   * - P3
+     - ``ahb_hready`` follows this slave's ``ahb_hreadyout`` (low) through the
+       power-up reset. The record of P2 kept its power-up value, so the
+       first release gave the two-cycle ERROR to an IDLE at random, and a
+       four-state simulation left the slave's outputs unknown.
+     - medium
+     - While the slave is in reset and sees the core in reset, the record is
+       cleared at each edge with ``ahb_hready`` low at it and at the two
+       edges before. A fabric reset alone is unchanged, and a transfer
+       sampled from the last edge before ``fabric_rst_n`` rises keeps its
+       ERROR. One sampled earlier in a fabric reset that overlaps a core
+       reset ends with OKAY and no effect, which the Interface (Resets)
+       states.
+     - ``test=resets`` (a reset of both domains with ``ahb_hready`` following
+       ``ahb_hreadyout``, from both values of the record, and the held
+       transfers at its end), ``make reset-x`` (four-state, with
+       ``ahb_hready`` following ``ahb_hreadyout``)

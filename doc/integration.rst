@@ -398,6 +398,16 @@ Fabric reset alone
   ``fabric_clk`` edge after the release are served normally. The core, the
   lanes and the readout go on.
 
+Core and fabric resets together
+  Each side behaves as above, with one exception at the AHB-Lite port. A
+  transfer sampled two or more ``fabric_clk`` edges before ``fabric_rst_n``
+  rises is forgotten if ``core_rst_n`` is low at a later edge of the fabric
+  reset. Its data phase ends with OKAY and the transfer has no effect, so a
+  master that runs while both resets are asserted must treat its transfers
+  to the block as lost. An IDLE or BUSY held through the power-up reset gets
+  OKAY whatever ``ahb_hready`` does during the reset, so an interconnect may
+  route this slave's HREADYOUT to HREADY from power-up.
+
 TAP reset alone
   ``trst_n`` is active low and asynchronous both ways, with no synchronizer,
   so the first ``tck`` edge after it rises already moves the TAP. It puts the
@@ -787,13 +797,12 @@ The following were not checked, or only in part:
 * Equivalence runs with unknown values in the RTL as don't-cares and without
   the rule that pairs registers by reset value.
 * The IDCODE manufacturer field is 0 until the chip integrator sets it.
-* The AHB-Lite slave's record of a held transfer has no reset. It is set or
-  cleared at the first ``fabric_clk`` edge with ``ahb_hready`` high, so if
-  ``ahb_hready`` follows this slave's ``ahb_hreadyout`` through the whole
-  power-up reset, the first release may give the two-cycle ERROR to a data
-  phase that no transfer holds. An interconnect that drives HREADY high
-  during its own reset avoids it. The four-state reset run ties
-  ``ahb_hready`` high and does not show the case.
+* A transfer held through a fabric reset that overlaps a core reset can end
+  with OKAY and no effect: one sampled two or more ``fabric_clk`` edges
+  before ``fabric_rst_n`` rises, with ``core_rst_n`` low at a later edge of
+  the reset (Interface, section Resets). The slave then clears its record of
+  a held transfer, because nothing tells such a transfer from the record's
+  power-up value.
 * The readout merge takes a partition's beat two cycles after each permit,
   and once a partition has sent its first beat every permit must find one.
   The partition's readout engine gives that, which the testbench shows with
