@@ -277,15 +277,26 @@ scan-shift: $(SIM_NETLISTS)
 	$(call simulate,scan_shift_tb,$(SIM_DEFINES) +incdir+$(SIM_DIR) $(SIM_PACKAGES) tb/scan_shift_tb.sv $(SIM_NETLISTS) $(SIM_MODELS)) \
 	  2>&1 | tee $(SIM_DIR)/scan_shift.log
 
+# The top's reset runs a second time with the master idling on the slave and
+# HREADY following HREADYOUT. Both runs go on when one fails, and each has its log.
+RESET_X_RUNS_lane_partition := reset_x
+RESET_X_RUNS_meltwater := reset_x reset_x_idle
+RESET_X_RUNS = $(RESET_X_RUNS_$(LEVEL))
+reset_x_sources = $(SIM_DEFINES) $(SIM_PACKAGES) tb/reset_x_tb.sv $(filter-out tb/reset_x_tb.sv,tb/$(1)_tb.sv) $(SIM_NETLISTS) $(SIM_MODELS)
+
 reset-x: $(SIM_NETLISTS)
 	@mkdir -p $(SIM_DIR)
-	$(call simulate,reset_x_tb,$(SIM_DEFINES) $(SIM_PACKAGES) tb/reset_x_tb.sv $(SIM_NETLISTS) $(SIM_MODELS)) \
-	  2>&1 | tee $(SIM_DIR)/reset_x.log
+	@failed=""; \
+	$(foreach run,$(RESET_X_RUNS),echo "reset-x: $(run)"; \
+	  $(call simulate,$(run)_tb,$(call reset_x_sources,$(run))) 2>&1 | tee $(SIM_DIR)/$(run).log || failed="$$failed $(run)";) \
+	test -z "$$failed" || { echo "reset-x failed:$$failed"; exit 1; }
 
 # each bad input (a sed script on NETLIST, for the level its '# level:' line
-# names) must make the check fail with the message of its '# fails:' line
+# names) must make every run of the check, or each run of its '# runs:' line,
+# fail with the message of its '# fails:' line
 # a bad input that names a build applies to that build's netlist alone
 SIM_BUILD ?= release
+FAULT_RUNS_reset-x = $(RESET_X_RUNS)
 scan-shift-faults reset-x-faults: $(SIM_NETLISTS)
 	@check=$(patsubst %-faults,%,$@); cases=tests/cases/$$(echo $$check | tr - _); found=0; \
 	for fault in $$cases/*.sed; do \
@@ -294,13 +305,18 @@ scan-shift-faults reset-x-faults: $(SIM_NETLISTS)
 	  found=$$((found + 1)); \
 	  name=$$(basename $$fault .sed); out=$(SIM_DIR)/faults/$$name; mkdir -p $$out; \
 	  expected=$$(sed -n 's/^# fails: //p' $$fault); \
+	  runs=$$(sed -n 's/^# runs: //p' $$fault); test -n "$$runs" || runs="$(FAULT_RUNS_$(@:-faults=))"; \
 	  sed -f $$fault $(NETLIST) > $$out/netlist.v; \
 	  if cmp -s $$out/netlist.v $(NETLIST); then echo "$$fault: changes nothing in $(NETLIST)"; exit 1; fi; \
 	  if $(MAKE) --no-print-directory $$check LEVEL=$(LEVEL) NETLIST=$$out/netlist.v \
 	      PARTITION_NETLIST=$(PARTITION_NETLIST) SIM_DIR=$$out > $$out/run.log 2>&1; then \
 	    echo "$$fault: passed, '$$expected' expected to fail"; exit 1; \
 	  fi; \
-	  grep "^FAIL $$expected" $$out/run.log > $$out/failed.log || { echo "$$fault: '$$expected' did not fail"; tail -20 $$out/run.log; exit 1; }; \
+	  rm -f $$out/failed.log; \
+	  for log in $${runs:-run}; do \
+	    grep "^FAIL $$expected" $$out/$$log.log | sed "s|^|$${runs:+$$log: }|" >> $$out/failed.log \
+	      || { echo "$$fault: '$$expected' did not fail$${runs:+ in $$log}"; tail -20 $$out/$$log.log; exit 1; }; \
+	  done; \
 	  sed "s|^|$$name: |" $$out/failed.log; \
 	done; \
 	test $$found -gt 0 || { echo "no bad input for $(LEVEL) under $$cases"; exit 1; }
