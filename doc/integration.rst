@@ -400,9 +400,9 @@ Fabric reset alone
 
 Core and fabric resets together
   Each side behaves as above, with one exception at the AHB-Lite port. A
-  transfer sampled two or more ``fabric_clk`` edges before ``fabric_rst_n``
-  rises is forgotten if ``core_rst_n`` is low at a later edge of the fabric
-  reset. Its data phase ends with OKAY and the transfer has no effect, so a
+  transfer sampled at the second-last ``fabric_clk`` edge before
+  ``fabric_rst_n`` rises, or earlier, is forgotten if ``core_rst_n`` is low
+  at a later edge of the fabric reset. Its data phase ends with OKAY and the transfer has no effect, so a
   master that runs while both resets are asserted must treat its transfers
   to the block as lost. An IDLE or BUSY held through the power-up reset gets
   OKAY whatever ``ahb_hready`` does during the reset, so an interconnect may
@@ -798,9 +798,9 @@ The following were not checked, or only in part:
   the rule that pairs registers by reset value.
 * The IDCODE manufacturer field is 0 until the chip integrator sets it.
 * A transfer held through a fabric reset that overlaps a core reset can end
-  with OKAY and no effect: one sampled two or more ``fabric_clk`` edges
-  before ``fabric_rst_n`` rises, with ``core_rst_n`` low at a later edge of
-  the reset (Interface, section Resets). The slave then clears its record of
+  with OKAY and no effect: one sampled at the second-last ``fabric_clk``
+  edge before ``fabric_rst_n`` rises, or earlier, with ``core_rst_n`` low at
+  a later edge of the reset (Interface, section Resets). The slave then clears its record of
   a held transfer, because nothing tells such a transfer from the record's
   power-up value.
 * The readout merge takes a partition's beat two cycles after each permit,

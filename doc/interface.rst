@@ -513,7 +513,9 @@ the data phase.
 
 An ERROR response takes two cycles, as AHB-Lite defines it: ``ahb_hreadyout``
 low with ``ahb_hresp`` high, then both high. A transfer that gets ERROR has no
-effect, except where Resets says otherwise. ERROR is given for:
+effect, except where Resets says otherwise. A transfer held through a fabric
+reset that overlaps a core reset can also end with OKAY and no effect, as
+Resets states. ERROR is given for:
 
 * ``ahb_hsize`` other than 3'b010, or ``ahb_haddr[1:0]`` other than 0,
 * an offset not in the register map,
@@ -879,9 +881,9 @@ the outcome of its table, with one difference at the AHB-Lite port. Take the
 ``fabric_clk`` edges from power-up, or from the second edge before
 ``fabric_rst_n`` falls, to the last edge before it rises. If ``core_rst_n`` is
 low at one of them, a transfer whose address phase was sampled at an earlier
-edge, and at least two edges before ``fabric_rst_n`` rises, is forgotten: the
-slave does not hold it, and its data phase gets OKAY when the reset ends, with
-no effect, as an IDLE's does. Every other transfer held through the reset gets
+edge, and no later than the second-last edge before ``fabric_rst_n`` rises,
+is forgotten: the slave does not hold it, and its data phase gets OKAY when
+the reset ends, with no effect, as an IDLE's does (a read returns 0). Every other transfer held through the reset gets
 the two-cycle ERROR. The fabric side takes ``core_rst_n`` through two
 synchronizer flops, so an edge next to a change of ``core_rst_n`` may count
 either way. The data phase of an IDLE or BUSY therefore gets OKAY at the end

@@ -953,8 +953,11 @@ pseudo-random pattern through all of them at once, and every chain must give
 it back after exactly its traced length. ``make reset-x`` starts every
 register of a netlist at X, resets each domain with the clocks running and
 checks that no control output is X or Z from the third cycle of reset on.
-Both run on the final netlists of either level (the top flat with its
-partitions).
+At the top it runs twice, once with the AHB-Lite inputs idle and
+``ahb_hready`` high, and once with the master idling on the slave
+(``ahb_hsel`` high, ``ahb_htrans`` IDLE) and ``ahb_hready`` following
+``ahb_hreadyout``. Both run on the final netlists of either level (the top
+flat with its partitions).
 
 March B runs on all 16 banks at once, started from CONTROL or from the TAP,
 and reports pass or fail and the first failing word for each bank. The TAP's
