@@ -199,3 +199,33 @@ meltwater_release_1_4,setup_slack_ns,0.275186
 meltwater_release_1_4,synth_cells,5367
 meltwater_release_1_4,timed_endpoints,7388
 meltwater_release_1_4,wire_length_um,1.24306e+06
+meltwater_release_1_5,bench_bist_ns,74371
+meltwater_release_1_5,bench_conflict_free_hits_per_kcycle,11596
+meltwater_release_1_5,bench_dense_back_to_back_landing_cycles,52
+meltwater_release_1_5,bench_full_rate_words_per_kcycle,1000
+meltwater_release_1_5,bench_hits_per_kcycle,15917
+meltwater_release_1_5,bench_landing_conflict_free_cycles,16
+meltwater_release_1_5,bench_landing_dense_cycles,17
+meltwater_release_1_5,bench_landing_every_hit_conflicted_worst_cycles,17
+meltwater_release_1_5,bench_landing_every_hit_worst_cycles,16
+meltwater_release_1_5,bench_landing_workload_cycles,15
+meltwater_release_1_5,bench_peak_from_ns,25312
+meltwater_release_1_5,bench_peak_to_ns,36529
+meltwater_release_1_5,bench_pitch2_hits_per_kcycle,8000
+meltwater_release_1_5,bench_pitch4_hits_per_kcycle,4000
+meltwater_release_1_5,bench_random_hits_per_kcycle,11400
+meltwater_release_1_5,bench_readout_cycles,4100
+meltwater_release_1_5,bench_readout_start_latency_cycles,4
+meltwater_release_1_5,cell_area_um2,137967
+meltwater_release_1_5,core_area_um2,659269
+meltwater_release_1_5,die_area_um2,5.77067e+06
+meltwater_release_1_5,excepted_endpoints,3556
+meltwater_release_1_5,exceptions,20
+meltwater_release_1_5,hold_slack_ns,0.090851
+meltwater_release_1_5,max_delays_ns,55.16
+meltwater_release_1_5,period_ns,8.51
+meltwater_release_1_5,power_mw,209.082
+meltwater_release_1_5,setup_slack_ns,0.535191
+meltwater_release_1_5,synth_cells,5334
+meltwater_release_1_5,timed_endpoints,7400
+meltwater_release_1_5,wire_length_um,1.2431e+06
