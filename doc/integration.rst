@@ -11,16 +11,16 @@ interfaces, and feeds it from the chip grid through TopMetal2 taps on the
 other three edges. Signals route on Metal1 to Metal5 and supplies on
 TopMetal1 and TopMetal2. Port behaviour is defined in the Interface.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is the released design at 117.5 MHz. Its partition is release
+Release 1.5 is the released design at 117.5 MHz. Its partition is release
 1.1's: release 1.0's layout, timed with the kit's own standard-cell Liberty,
 revision 0.1.4, in place of the flow platform's copy, revision 0.1.3, and
 repaired for it by an ECO on its final database (run record "Library update
 to the kit's cell Liberty 0.1.4"). Its top is laid out again from synthesis
 on that partition's views, with the mended readout merge and AHB-Lite slave
-(run record "Release 1.4"). For the chip's top owner:
+(run records "Release 1.4" and "Release 1.5"). For the chip's top owner:
 
 * Every timing view, hand-off SDC and the flat timing name revision 0.1.4,
   and so does ``MANIFEST.txt``, which also names where each level's layout
@@ -29,21 +29,23 @@ on that partition's views, with the mended readout merge and AHB-Lite slave
   both levels, and the partition's placement and clock tree too. The
   partition's ECO added 157 cells named ``eco_*``, resized 83 cells and moved
   54 logic cells along their rows. The top's cells, routes and clock trees
-  are new, so no view of the top from release 1.1 may be reused.
+  are new, so no view of the top from an earlier release may be reused.
 * With ``readout_ready`` held high the beats of a readout leave on 4,096
   consecutive cycles, and an IDLE or BUSY on the block held through a fabric
-  reset gets OKAY (Interface, sections Operations and Resets).
+  reset gets OKAY, also at the end of the power-up reset whatever
+  ``ahb_hready`` does during it (Interface, sections Operations and
+  Resets).
 * The partition's worst slack at sign-off is setup +0.352 ns and hold +0.110
   ns, and its mean clock arrival at its ``core_clk`` pin 1.362, 0.869 and
   0.584 ns at the slow, typical and fast corners.
 * The top's mean clock arrivals at the slow, typical and fast corners are
-  ``core_clk`` 3.014, 1.970 and 1.363 ns, ``fabric_clk`` 2.755, 1.709 and
-  1.147 ns, and ``tck`` 2.825, 1.785 and 1.204 ns in ``func`` and 3.018,
-  1.933 and 1.315 ns in ``shift`` (figures ``clock_arrival_*`` of release
-  1.4's run). They replace those of section Clock latency, which are release
+  ``core_clk`` 2.991, 1.917 and 1.295 ns, ``fabric_clk`` 2.811, 1.753 and
+  1.189 ns, and ``tck`` 2.890, 1.856 and 1.278 ns in ``func`` and 2.954,
+  1.889 and 1.285 ns in ``shift`` (figures ``clock_arrival_*`` of release
+  1.5's run). They replace those of section Clock latency, which are release
   1.0's.
-* Power at the peak window is 50.48 mW for each partition and 209.0 mW for
-  the block, and the static drop at the top 0.931% on VDD and 0.672% on VSS
+* Power at the peak window is 50.48 mW for each partition and 209.1 mW for
+  the block, and the static drop at the top 0.939% on VDD and 0.672% on VSS
   at 1.0 x peak. The sections below give release 1.0's figures where this
   list does not.
 
@@ -66,10 +68,10 @@ the chip's top owner:
   and the Liberty revision.
 * Release 1.3 lays out the grade's top again and keeps its partition. The
   partition's views of release 1.2 still hold, and the top's do not.
-* Releases 1.2 and 1.3 were made before release 1.4 and do not carry its
-  mends. A readout of the grade leaves two idle cycles after beats 1,023,
-  2,047 and 3,071 with ``readout_ready`` high, and an IDLE on the block held
-  through a fabric reset gets the two-cycle ERROR.
+* Releases 1.2 and 1.3 were made before releases 1.4 and 1.5 and do not
+  carry their mends. A readout of the grade leaves two idle cycles after
+  beats 1,023, 2,047 and 3,071 with ``readout_ready`` high, and an IDLE on
+  the block held through a fabric reset gets the two-cycle ERROR.
 * The top's grid adds a TopMetal1 bridge beside the VDD strap of each channel
   and side margin, between the strip's top VDD TopMetal2 strap (y = 168.78
   um) and the next one above (y = 208.78 um). The taps are unchanged.
@@ -639,14 +641,14 @@ including those between the core, fabric and TAP trees, are timed in
    * - 17
      - ``scan_in[17]`` to ``scan_out[17]``
      - the top's fabric-domain flops
-     - 109
+     - 111
 
-The 18 chains hold 9,456 scan flops, and the longest sets a load at 723
+The 18 chains hold 9,458 scan flops, and the longest sets a load at 723
 ``tck`` cycles. The partition's chains are stitched by its placement step
 (``make place``) and the top's by ``make top-place``, which print the lengths
 above for the current build. ``make scan-shift`` traces every chain in the
 final netlists and shifts a pseudo-random pattern through all of them at
-once. On the final netlists of release 1.4, every chain gave the pattern
+once. On the final netlists of release 1.5, every chain gave the pattern
 back after exactly the length above, and no chain ended on a synchronizer's
 first stage. No
 chain crosses a level or mixes clock trees. The RTL ties ``scan_out`` low,
@@ -774,9 +776,10 @@ The following were not checked, or only in part:
 * Flat timing and the sign-off timing apply no crosstalk.
 * Power leaves out glitches, because the workload's simulation has no cell
   delays, and is taken at the typical corner only.
-* The top's VDD drop, 0.931% at 1.0 x peak in release 1.4 (0.909% in
-  release 1.0), is close to its 0.96% limit along the whole strip. Its cause
-  was not traced (run record "Strip row cuts between the TopMetal1 straps").
+* The top's VDD drop, 0.939% at 1.0 x peak in release 1.5 (0.931% in
+  release 1.4 and 0.909% in release 1.0), is close to its 0.96% limit along
+  the whole strip. Its cause was not traced (run record "Strip row cuts
+  between the TopMetal1 straps").
 * The partition's setup margin rests on one placement, and no second seed
   was tried (run record "Partition outline at 52%").
 * Three surviving mutants at the top are argued equal to the design by

@@ -936,7 +936,7 @@ chain crosses a level.
      - the top's fabric-domain flops
 
 A partition holds 2,156 scan flops, so its four chains hold 539 each. The
-top's core chain holds 723 and its fabric chain 109. A chain never ends on a
+top's core chain holds 723 and its fabric chain 111. A chain never ends on a
 synchronizer's first stage. No chain mixes clock trees, so no lockup latch
 (sg13g2_dllrq_1) is needed. Clock gates are sg13g2_slgcp_1 with SCE on
 ``scan_en``, in the banks, the parser and the readout engine.
@@ -1259,7 +1259,7 @@ Estimates and their measurements
      - ``FIGURE bist_ns``
    * - chain length
      - about 900 flops
-     - 539 in a partition, 723 and 109 at the top (release 1.4)
+     - 539 in a partition, 723 and 111 at the top (release 1.5)
      - ``make scan-shift``
 
 The SRAM figures come from the kit's Liberty at three corners, and the power
