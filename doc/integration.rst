@@ -46,8 +46,10 @@ on that partition's views, with the mended readout merge and AHB-Lite slave
   1.0's.
 * Power at the peak window is 50.48 mW for each partition and 209.1 mW for
   the block, and the static drop at the top 0.939% on VDD and 0.672% on VSS
-  at 1.0 x peak. The sections below give release 1.0's figures where this
-  list does not.
+  at 1.0 x peak. ``make current-density`` finds the top's worst at 39.9% of
+  the DC limit at 1.25 x peak, on a cell's Metal1 pin in the strip, and the
+  partition's at 19.9%. The sections below give release 1.0's figures where
+  this list does not.
 
 Speed grade at 125 MHz
 ----------------------
@@ -765,10 +767,10 @@ written with them. The views are made as follows.
 Known limitations
 -----------------
 
-Both levels of release 1.4 pass their whole sign-off with the release bars,
-the partition in the report of 2026-12-22 23:43 UTC and the top in the
-report of 2026-12-23 00:42 UTC, the top's DRC with all 862 rules and the
-partition's with the kit's extra rules in a run of its own (00:01 UTC).
+Both levels of release 1.5 pass their whole sign-off with the release bars,
+the partition in the report of 2026-12-23 06:46 UTC and the top in the
+report of 07:43 UTC, the top's DRC with all 862 rules and the partition's
+with the kit's extra rules in a run of its own (07:03 UTC).
 ``signoff/pending`` has no open item.
 
 The following were not checked, or only in part:
@@ -780,6 +782,10 @@ The following were not checked, or only in part:
   release 1.4 and 0.909% in release 1.0), is close to its 0.96% limit along
   the whole strip. Its cause was not traced (run record "Strip row cuts
   between the TopMetal1 straps").
+* The top's hold margin in scan shift at the fast corner is +0.091 ns in
+  release 1.5, 0.001 ns over the goal of +0.09 ns, on the path from
+  ``ahb_hwdata[17]`` into its boundary-scan cell (run record "Release 1.5",
+  section Layout).
 * The partition's setup margin rests on one placement, and no second seed
   was tried (run record "Partition outline at 52%").
 * Three surviving mutants at the top are argued equal to the design by
@@ -803,9 +809,10 @@ The following were not checked, or only in part:
 * A transfer held through a fabric reset that overlaps a core reset can end
   with OKAY and no effect: one sampled at the second-last ``fabric_clk``
   edge before ``fabric_rst_n`` rises, or earlier, with ``core_rst_n`` low at
-  a later edge of the reset (Interface, section Resets). The slave then clears its record of
-  a held transfer, because nothing tells such a transfer from the record's
-  power-up value.
+  a later edge of the reset (Interface, section Resets). The slave then
+  clears its record of a held transfer, because nothing tells such a
+  transfer from the record's power-up value. A forgotten read returns 0,
+  which a master can't tell from a register that holds 0.
 * The readout merge takes a partition's beat two cycles after each permit,
   and once a partition has sent its first beat every permit must find one.
   The partition's readout engine gives that, which the testbench shows with

@@ -881,14 +881,15 @@ the outcome of its table, with one difference at the AHB-Lite port. Take the
 ``fabric_clk`` edges from power-up, or from the second edge before
 ``fabric_rst_n`` falls, to the last edge before it rises. If ``core_rst_n`` is
 low at one of them, a transfer whose address phase was sampled at an earlier
-edge, and no later than the second-last edge before ``fabric_rst_n`` rises,
-is forgotten: the slave does not hold it, and its data phase gets OKAY when
-the reset ends, with no effect, as an IDLE's does (a read returns 0). Every other transfer held through the reset gets
-the two-cycle ERROR. The fabric side takes ``core_rst_n`` through two
-synchronizer flops, so an edge next to a change of ``core_rst_n`` may count
-either way. The data phase of an IDLE or BUSY therefore gets OKAY at the end
-of the power-up reset, whatever ``ahb_hready`` does during it, and a fabric
-reset is alone when ``core_rst_n`` is high at every one of those edges.
+edge, and no later than the second-last edge before ``fabric_rst_n`` rises, is
+forgotten: the slave does not hold it, and its data phase gets OKAY when the
+reset ends, with no effect, as an IDLE's does (a read returns 0). Every other
+transfer held through the reset gets the two-cycle ERROR. The fabric side
+takes ``core_rst_n`` through two synchronizer flops, so an edge next to a
+change of ``core_rst_n`` may count either way. The data phase of an IDLE or
+BUSY therefore gets OKAY at the end of the power-up reset, whatever
+``ahb_hready`` does during it, and a fabric reset is alone when ``core_rst_n``
+is high at every one of those edges.
 
 .. list-table:: TAP reset alone (``trst_n`` low)
    :header-rows: 1
