@@ -49,6 +49,12 @@ drawn, not as abstracts.
        sha256 ``524049d5``), partitions drawn in, by the stricter deck
      - 19 minutes, one thread
      - 0
+   * - ``strict-antenna-top-7``
+     - release 1.5's top GDS (2026-12-23, the GDS of run ``release-1.5``,
+       final DEF sha256 ``e5390e9a``), partitions drawn in, by the stricter
+       deck
+     - 25 minutes, beside the release run
+     - 0
 
 The report databases held no item. The run is a one-off look, not a check
 that the build repeats, and the partition's own GDS was not given it.
