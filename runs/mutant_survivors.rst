@@ -375,3 +375,25 @@ one:
   is never run by the bench, because the queue always has room when such a
   permit returns, and it is listed in the README as a line that no run
   covers. The testbench was not changed for it in this release.
+
+Release 1.5
+-----------
+
+Release 1.5's run (commit ``413cfba``, run ``release-1.5``) changed the top's
+RTL again, so the top's draw is new. The partition's draw caught 26 of 30
+and 20 of 20, with the top's bench, as in release 1.4. The top's caught 29
+of 30 (two more proved equivalent by sign-off) and 16 of 20 in control logic,
+against limits of 85% and 70%. Its survivors are the same five mutants as
+release 1.4's, renumbered by the new draw: mutant 7 (a clock gate's test
+enable inverted), 97 (release 1.4's 98, bit 6 of
+``u_readout_merge.grant_count`` held at 0 in the decrement), 99 (release
+1.4's 100, ``u_mbist.address[1]`` stuck at 1), 100 (release 1.4's 101, a
+partition's reset synchronizer never reset) and 108 (``group_valid`` never
+reset). The reasoning above holds for each, none of them is proved, and the
+testbench was not changed for them. The decrement of mutant 97
+(``rtl/readout_merge.sv`` lines 110 and 111) is still never run by the bench.
+The draw's one mutant of the slave's record, mutant 103 (``data_phase`` stuck
+at 0), was caught by the ``resets`` run. No mutant fell on the new clearing
+term or on ``ready_history``; the ``resets`` run and the second four-state
+reset run fail without the term (run record "Release 1.5", section
+Testbench).
