@@ -123,3 +123,6 @@ release-1.4-try-1,15521 partition / 5367 top,clean make signoff of db29c24 with 
 release-1.4-try-2,15521 partition / 5367 top,clean make signoff of 7809602 with --release; stopped in the build once the shift setup of release-1.4-d was read,,,,,,,,,doc/releases.rst (Release 1.4)
 release-1.4-try-3,15521 partition / 5367 top,clean make signoff of 55c6f33 with --release; the partition's record check failed on two bench figures not yet in runs/signoff.csv (bench_readout_cycles and bench_readout_start_latency_cycles) and the run was stopped,,,,,,,,,doc/releases.rst (Release 1.4)
 release-1.4,15521 partition / 5367 top,clean make signoff of f33cece with --release (brought to c995065 before the top's run); 16 of 16 steps; SIGNOFF PASS at both levels; 155 min,0.352 partition / 0.275 top (sign-off),0.00,,,0.110 / 0.101,0,0,137412,doc/releases.rst (Release 1.4)
+release-1.5-a,5334 top,release 1.4's top stages on the slave's power-up mend (final DEF e5390e9a); quick sign-off; the same final DEF at 4 threads in two checkouts,0.576 func / 0.535 shift (sign-off),,,,0.091,,,137967,release_1.5.rst
+release-1.5-try-1,15521 partition / 5334 top,clean make signoff of 93b0b07 with --release (brought to 546943b before the top's run); cut off by a restart of the machine after the top's LVS had passed,,,,,,,,,doc/releases.rst (Release 1.5)
+release-1.5,15521 partition / 5334 top,clean make signoff of 413cfba with --release; 16 of 16 steps; SIGNOFF PASS at both levels; 169 min,0.352 partition / 0.535 top (sign-off),0.00,,,0.110 / 0.091,0,0,137967,doc/releases.rst (Release 1.5)
