@@ -5,9 +5,9 @@ A release of Meltwater-SFE is a commit on which a release run from a clean
 checkout passed every step: the build of both levels, their whole sign-offs
 with the release bars (``SIGNOFF_RUN_FLAGS="--release -j 8"``), every project
 check with its bad inputs, and the hand-off. A release is
-named by its commit. The tags ``v1.0`` to ``v1.4`` mark the same
+named by its commit. The tags ``v1.0`` to ``v1.5`` mark the same
 commits, but a checkout made from the landed main may hold no tags. Release
-1.4 is the headline release of the README, release 1.2 is the 125 MHz speed
+1.5 is the headline release of the README, release 1.2 is the 125 MHz speed
 grade, and release 1.3 is the same grade with its top laid out again.
 
 .. list-table:: Releases
@@ -47,6 +47,12 @@ grade, and release 1.3 is the same grade with its top laid out again.
      - ``lane_partition_library_update``, ``meltwater_release_1_4``
      - ``release-1.4``, 2026-12-22 from 23:08 UTC, 155 minutes, 16 of 16
        steps
+   * - 1.5
+     - ``413cfba``
+     - 8.51 ns
+     - ``lane_partition_library_update``, ``meltwater_release_1_5``
+     - ``release-1.5``, 2026-12-23 from 06:04 UTC, 169 minutes, 16 of 16
+       steps
 
 
 RTL freeze
@@ -74,13 +80,94 @@ failing test. The changes since the freeze are these.
        beat 4,095, and an IDLE held through a fabric reset got ERROR; the
        ``resets`` and ``workload`` runs failed on both (Design review, rows
        P1 and P2)
+   * - ``ahb_slave`` clears that record at each edge at which it is in reset,
+       sees the core in reset and has seen ``ahb_hready`` low at that edge
+       and the two before, kept in two new flops (top only, release 1.5)
+     - with ``ahb_hready`` following this slave's ``ahb_hreadyout`` through
+       the power-up reset, the record kept its power-up value, so an IDLE got
+       the two-cycle ERROR at random and the four-state reset left
+       ``ahb_hreadyout`` and ``ahb_hresp`` unknown; the ``resets`` run and
+       the top's second four-state reset run failed (Design review, row P3)
 
 The 125 MHz grade applies its own RTL patch to a copy of the RTL, which
 splits the parser's table clock gate into 40 gates (Integration notes,
 section Speed grade at 125 MHz). Releases 1.2 and 1.3 of the grade were made
-before release 1.4's change and do not carry it. ``make grade`` on a later
-commit builds the grade with it, and that build has not been signed off.
+before the changes of releases 1.4 and 1.5 and do not carry them. ``make
+grade`` on a later commit builds the grade with them, and that build has not
+been signed off.
 
+
+Release 1.5: the AHB slave at power-up
+--------------------------------------
+
+Release 1.5 mends a fault of the top's RTL (Design review, row P3). With
+``ahb_hready`` following this slave's ``ahb_hreadyout`` through the whole
+power-up reset, the slave's record of a held transfer kept its power-up
+value, so the release gave an IDLE the two-cycle ERROR at random and a
+four-state simulation left ``ahb_hreadyout`` and ``ahb_hresp`` unknown. The
+record is now cleared during a fabric reset that overlaps a core reset, and
+a transfer sampled early in such a reset is forgotten (Interface, section
+Resets). The partition is release 1.1's (final DEF sha256 ``098e9133``). The
+top is laid out again from synthesis with release 1.4's stages on the same
+floorplan, pins and grid (`runs/release_1.5.rst
+<../runs/release_1.5.rst>`__). Its final DEF is ``e5390e9a``.
+
+Release 1.5 is commit ``413cfba``. It was made by a run of
+
+.. code-block:: text
+
+   make -j3 signoff SIGNOFF_RUN_FLAGS="--release -j 8" THREADS=4
+
+from a clean checkout of that commit, on 2026-12-23 from 06:04 UTC to
+08:54 UTC, in 169 minutes. The run built both levels, ran the whole
+sign-off of ``lane_partition_library_update`` with the release bars
+(SIGNOFF PASS, 31 checks, report of 06:46 UTC), the partition's DRC with
+the kit's extra rules, the whole sign-off of ``meltwater_release_1_5`` with
+the release bars (SIGNOFF PASS, 31 checks, the DRC with all 862 rules,
+report of 07:43 UTC), every project check with its bad inputs and ``make
+handoff``, whose SDC check passed 69 of 69, and ended with ``signoff: 16
+passed, 0 failed``. Its check lines are in `runs/release_1.5.rst
+<../runs/release_1.5.rst>`__, section Release run.
+A first run of the same build on commit ``93b0b07``, brought to
+``546943b`` before the top's sign-off, was cut off by a restart of the
+machine after the top's LVS had passed (run ``release-1.5-try-1``), and
+counts for nothing.
+
+.. list-table:: Release 1.5, run ``release-1.5`` of commit ``413cfba``
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - ``lane_partition``
+     - ``meltwater``
+   * - Setup slack, slow corner, 5% OCV
+     - goals +0.20 ns partition, +0.25 ns top
+     - +0.352 ns
+     - +0.576 ns func, +0.535 ns shift
+   * - Hold slack, every corner
+     - goal +0.09 ns
+     - +0.110 ns
+     - +0.112 ns func, +0.091 ns shift
+   * - Flat timing
+     - goal +0.10 ns setup, positive hold
+     -
+     - setup +0.256 ns func, +0.461 ns shift; hold +0.107 ns (shift, fast)
+   * - Static IR drop at 1.0 x peak
+     - 0.64% partition, 0.96% top
+     - 0.059%
+     - VDD 0.939%, VSS 0.672%
+   * - Power over the peak window
+     - heavier of accumulation and March B
+     - 50.48 mW
+     - 209.08 mW (March B 81.87 mW)
+   * - Current density at 1.25 x peak
+     - under 70%
+     - 19.9%
+     - 39.9%
+   * - Cell area of the top
+     -
+     -
+     - 137,967 um2, 5,334 cells of synthesis
 
 Release 1.4: readout rate and fabric reset
 ------------------------------------------
