@@ -94,7 +94,7 @@ the top reads. Synthesis gave 5,334 cells of the top's own (5,367 in release
 1.4), and placement 8,349 with the tree and repairs. The final DEF is
 ``e5390e9a``, the same at 4 threads in a second checkout.
 
-.. list-table:: Quick sign-off of the layout (run ``release-1.5-a``: placement, parasitics, slack, electrical)
+.. list-table:: Quick sign-off of each layout (placement, parasitics, slack, electrical; runs ``release-1.4-e`` and ``release-1.5-a``)
    :header-rows: 1
 
    * - Layout
